@@ -1,0 +1,608 @@
+CSI engine specification
+========================
+
+The CSI engine (``csi_engine``) turns the channel estimates of up to four
+transmission points into one port-selection CSI report for the UCI encoder.
+Each point sends beamformed CSI-RS on 32 ports, seen on 4 receive antennas
+over 16 subbands. The engine ranks the ports of each point, projects the
+strongest onto 8 DFT frequency bases, and greedily selects ports and bases
+for every subset of two or more points. It keeps the best subset after a
+per-point penalty, and codes amplitudes, phases and bitmaps into a 64-bit
+stream. It is one flat block on ASAP7 with about 80,000 standard cells and 24
+SRAM macros, and it sustains one report every 2,560 core cycles at 1.12 GHz.
+
+The ports and registers are specified in :doc:`interface`. This document
+gives the arithmetic, the units, the clocks and resets, the floorplan and the
+budgets. The reference model (``model/csi_model.py``) implements the
+arithmetic below bit for bit.
+
+Parameters and names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Value
+   * - K
+     - candidate depth, ports kept per point (``CANDIDATES``)
+     - 12 planned, 8 to 14 accepted
+   * - q
+     - point
+     - 0 to 3
+   * - r
+     - receive antenna
+     - 0 to 3
+   * - p
+     - port of a point
+     - 0 to 31
+   * - s
+     - subband
+     - 0 to 15
+   * - j
+     - candidate, in ascending port order
+     - 0 to K-1
+   * - b
+     - basis
+     - 0 to 7
+   * - l
+     - layer
+     - 0 to rank-1
+
+Signed values are two's complement. ``x >>> n`` is an arithmetic shift
+right, which rounds toward minus infinity. ``sat16(x)`` clamps ``x`` to the
+range -32768 to 32767.
+
+Normal operation
+----------------
+
+Settings
+~~~~~~~~
+
+Software writes the staged settings through the register port and then
+writes the commit bit. The staged set then crosses to the core as a whole
+and becomes the active set. Ingest captures the active set at the first beat
+of each report into the report's record, which travels with the report
+through every unit. A report never uses settings captured for another report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Width
+     - Range
+     - Default
+   * - point_enable
+     - 4
+     - two or more points
+     - 1111
+   * - rank
+     - 1 (rank minus 1)
+     - 1 or 2
+     - 1
+   * - port_limit
+     - 4
+     - 1 to 8
+     - 8
+   * - basis_limit
+     - 3
+     - 1 to 4
+     - 4
+   * - basis_offset
+     - 4
+     - 0 to 15
+     - 0
+   * - scale_shift
+     - 4
+     - 0 to 15
+     - 0
+   * - penalty
+     - 20
+     - unsigned
+     - 0
+   * - weight[l][r]
+     - 8 + 8
+     - signed I and Q, 64 is 1.0
+     - I 64 and Q 0 where r = l, else 0
+
+Beats
+~~~~~
+
+A report is a sequence of 128-bit beats on the estimate stream. Enabled
+points come in ascending order, then ports 0 to 31, then subbands 0 to 15, so
+a report has 512 beats for each enabled point. ``est_tlast`` marks the last
+beat. A beat holds antenna r's I in bits ``32r+15:32r`` and its Q in bits
+``32r+31:32r+16``, each a signed 16-bit value h.
+
+Ranking
+~~~~~~~
+
+The power of a beat is the sum over the four antennas of ``hI[15:8]`` squared
+plus ``hQ[15:8]`` squared, where the upper bytes are signed. The power of a
+port is the sum of its 16 beats (22 bits). Ingest keeps the K strongest
+ports of each point, ordered by power and then by ascending port number, so
+that among equal powers the lower port number is kept. The kept ports,
+sorted by port number, are the candidates j = 0 to K-1 of that point.
+
+Projection
+~~~~~~~~~~
+
+For each candidate, antenna and basis, the coefficient is the sum over the
+16 subbands of the channel times a DFT basis:
+
+.. code-block:: text
+
+   t      = ((b + basis_offset) * s) mod 16
+   wI     = COS[t]
+   wQ     = -SIN[t]
+   pI     = hI * wI - hQ * wQ
+   pQ     = hI * wQ + hQ * wI
+   cI     = sum over s of (pI >>> 3)
+   cQ     = sum over s of (pQ >>> 3)
+
+COS and SIN are 16384 times the cosine and sine of ``2 pi t / 16``, rounded
+to the nearest integer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - t
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - COS[t]
+     - 16384
+     - 15137
+     - 11585
+     - 6270
+     - 0
+     - -6270
+     - -11585
+     - -15137
+
+``COS[t + 8] = -COS[t]`` and ``SIN[t] = COS[(t - 4) mod 16]``.
+
+Precision. With ``|h| <= 32768 sqrt(2)`` and ``|w| <= 16384.2``, each product
+is under 2^29.5 in magnitude, and after the shift by 3 under 2^26.5. Sixteen
+of them sum to under 2^30.5, so a 32-bit signed accumulator cannot overflow.
+The shift by 3 is the smallest that allows this. Every bit of the
+accumulator is used later, since the scale shift reads from bit 1 upward.
+The accumulator is therefore 32 bits for I and for Q, and a lane holds
+32 x 2 x 32 = 2,048 accumulator bits.
+
+A coefficient word holds cI in bits 31:0 and cQ in bits 63:32. It is written
+to the coefficient bank of point q and antenna r at address
+``{half, j[3:0], b[2:0]}``, where half is bit 0 of the report's sequence
+number.
+
+Scaling
+~~~~~~~
+
+Energy and quantizer read a coefficient part x (cI or cQ) through the
+report's scale shift:
+
+.. code-block:: text
+
+   x' = sat16(x >>> (16 - scale_shift))
+
+Energy
+~~~~~~
+
+The energy of atom (j, b) of a point is
+
+.. code-block:: text
+
+   S      = sum over r of (cI'[r] ^ 2 + cQ'[r] ^ 2)
+   E(j,b) = min(S >> 16, 65535)
+
+The row sum of candidate j is ``R(j) = sum over b of E(j,b)`` (19 bits),
+and the column sum of basis b is ``C(b) = sum over j of E(j,b)`` (20 bits).
+The energy store of each point (one fakeram7_64x256) holds, in the half of
+the report's parity, these 256-bit words at address ``{half, w[4:0]}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - Word
+     - Contents
+   * - j (0 to K-1)
+     - row j
+     - E(j,b) in bits ``16b+15:16b``; R(j) in bits 147:128; other bits 0
+   * - 16 + b
+     - column b
+     - E(j,b) in bits ``16j+15:16j`` for j < K; other bits 0
+   * - 24
+     - column sums
+     - C(b) in bits ``32b+19:32b``; other bits 0
+
+Pursuit
+~~~~~~~
+
+Pursuit runs every subset of two or more enabled points, in ascending order
+of the 4-bit point mask. Each subset starts with nothing selected. At each
+point q of the subset it keeps a 20-bit gain for every candidate
+(``gP[q][j]``) and every basis (``gB[q][b]``), starting from
+``gP[q][j] = R(j)`` and ``gB[q][b] = C(b)``, and counts ``nP[q]`` and
+``nB[q]`` of selected ports and bases.
+
+A candidate is eligible when it is not selected and its point has fewer than
+port_limit ports (for a port) or basis_limit bases (for a basis). A pick
+takes the eligible candidate with the largest gain. Ties go to the lowest
+point, then ports before bases, then the lowest index.
+
+Picking port j at point q:
+
+* adds ``gP[q][j]`` to the captured energy if ``nB[q] > 0``;
+* sets ``gB[q][b] = E(j,b)`` for every b if ``nP[q] = 0``, and otherwise
+  adds ``E(j,b)`` to ``gB[q][b]``;
+* marks j selected and increments ``nP[q]``.
+
+Picking basis b at point q is symmetric: it adds ``gB[q][b]`` to the captured
+energy if ``nP[q] > 0``, replaces or adds column b (``E(j,b)`` for every j)
+into ``gP[q][j]``, marks b selected and increments ``nB[q]``.
+
+The captured energy is therefore exactly the sum of E over the selected
+atoms. Gains of selected candidates keep being updated but are never
+eligible. A subset ends when no candidate is eligible, which is after
+``|m| x (port_limit + basis_limit)`` picks. Its score is the captured energy
+minus penalty times the number of points in the subset, as a signed value.
+The highest score is kept, and a tie keeps the earlier subset. With four
+points, port_limit 8 and basis_limit 4, a report has 28 point-subsets and
+336 picks.
+
+Each pick takes exactly six core cycles, and picks never overlap.
+
+Quantizer
+~~~~~~~~~
+
+The atoms of the best subset are listed in this order: points ascending,
+then selected candidates ascending, then selected bases ascending. There are
+at most 4 x 8 x 4 = 128. For each layer l below the rank and each atom, the
+quantizer reads the four antennas' coefficients and applies the layer's
+receive combiner:
+
+.. code-block:: text
+
+   xI = sat16((sum over r of (uI[l][r] * cI'[r] + uQ[l][r] * cQ'[r])) >>> 10)
+   xQ = sat16((sum over r of (uI[l][r] * cQ'[r] - uQ[l][r] * cI'[r])) >>> 10)
+   P  = xI ^ 2 + xQ ^ 2
+
+The strongest atom of the layer is the first one in atom order with the
+largest P, and Pmax is its P. Each atom then gets:
+
+* an amplitude code A: 0 if P is 0 or ``64 P < Pmax``, otherwise the
+  largest a from 1 to 7 with ``P * 2^(7-a) >= Pmax``. The strongest gets 7,
+  and each step below it is 3 dB of power.
+* a phase code from ``y = x * conj(x_strongest)``:
+
+  .. code-block:: text
+
+     yI = xI * xsI + xQ * xsQ
+     yQ = xQ * xsI - xI * xsQ
+     a  = |yI|,  b = |yQ|
+     m  = 0 if 4096 b < 815 a
+          1 else if 4096 b < 2737 a
+          2 else if 4096 a > 2737 b
+          3 else if 4096 a > 815 b
+          4 otherwise
+     phase = m         if yI >= 0 and yQ >= 0
+             8 - m     if yI <  0 and yQ >= 0
+             8 + m     if yI <  0 and yQ <  0
+             (16 - m) mod 16 otherwise
+
+  815 and 2737 are 4096 times tan(pi/16) and tan(3 pi/16), rounded, so the
+  code is the 16-PSK phase, in steps of 22.5 degrees. The strongest atom
+  gets phase 0.
+
+The layer's bitmap marks the atoms whose amplitude code is not 0, and each
+marked atom is coded as the byte ``{0, A[2:0], phase[3:0]}``.
+
+Report
+~~~~~~
+
+A report is a sequence of 64-bit words, with ``rpt_tlast`` on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - header
+     - bits 3:0 best subset mask; 4 error; 5 rank minus 1; 15:8 number of
+       atoms; 31:16 report sequence number; 63:32 best score (signed)
+   * - ports 0-1
+     - bits 31:0 port bitmap of point 0 (bit p for port p); 63:32 point 1
+   * - ports 2-3
+     - the same for points 2 and 3
+   * - bases
+     - bits ``8q+7:8q`` basis bitmap of point q; 35:32 basis_offset
+   * - layer l
+     - bits 6:0 strongest atom index; 15:8 number of coded atoms c
+   * - bitmap l, low
+     - atoms 0 to 63, atom i in bit i
+   * - bitmap l, high
+     - atoms 64 to 127
+   * - codes l
+     - ``ceil(c / 8)`` words; byte i of word w codes marked atom 8w + i;
+       unused bytes 0
+
+The four layer groups follow the header group once for each layer, so a
+report has ``4 + sum over l of (3 + ceil(c_l / 8))`` words. Points outside
+the best subset have zero bitmaps. The sequence number counts every report,
+error reports included, from 0 after a core reset, and wraps at 65,536.
+
+Errors
+~~~~~~
+
+A report whose ``est_tlast`` comes before its last expected beat is closed at
+that beat. A report whose last expected beat has no ``est_tlast`` is closed
+at the next beat that has one, and the beats in between are accepted and
+dropped. Either way the report becomes a single header word with the error
+bit set, the mask, score and atom count 0, and the rank of its record. It
+keeps its place in the order of reports, and the error counter in the
+status register counts it.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Drives
+   * - clk_core
+     - 892.857 ps (1.12 GHz)
+     - 30 ps and 8 ps
+     - every datapath unit and all 24 macros
+   * - clk_ctrl
+     - 4 ns (250 MHz)
+     - 120 ps and 8 ps
+     - the register file and its side of the crossings
+
+The two clocks are asynchronous. In the functional mode (``func``) scan_en
+and scan_mode are 0. In the scan shift mode (``shift``) both clocks run at
+100 MHz with 30 ps and 8 ps of uncertainty, and scan_en and scan_mode are 1.
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% on-chip variation. The SRAM macros have a typical view only,
+so they carry a 10% derate and every figure that rests on them is an
+estimate.
+
+Each clock has its own active-low reset port. A two-flop synchronizer in the
+domain samples the port for assertion as well as release, and the domain is
+in reset while the synchronizer's output is active. Datapath flops have no
+reset. Control flops use the synchronized reset synchronously, so every flop
+can be a scan flop. Every clock gate's enable is ORed with its domain's
+synchronized reset, so that every gate is open throughout a reset. In
+scan_mode the synchronizer outputs follow the reset ports.
+
+A core reset alone abandons every report in flight and holds est_tready and
+rpt_tvalid low. The register file and its staged settings are kept, but the
+active set returns to the defaults, and software must commit again before the
+next report if it wants other settings. The report sequence number and the
+status counters restart at 0. A control reset alone returns the registers
+to their defaults and holds reg_ack low. The core keeps its active settings
+and finishes its reports. Data that crosses between the domains is held in
+transfer registers with no reset, so a reset drops only a request, and a
+commit written just before a control reset takes effect whole or not at all.
+
+A reset must last at least 16 clk_ctrl cycles (64 ns, 72 clk_core cycles)
+with both clocks running. The longest sequence it must clear is a four-phase
+crossing cut in half: two cycles for the reset synchronizer, two to three
+cycles of the other domain to see the request fall, and two to three cycles
+for the acknowledge to fall back through the synchronizer, which is under 8
+clk_ctrl cycles. Every control flop of the core clears on the first edge of
+the synchronized reset, so the core needs only the synchronizer's two cycles
+plus the status crossing (under 25 core cycles). The minimum length doubles
+the larger of these.
+
+Units
+-----
+
+Data flows west to east through ingest, projection, energy, pursuit and the
+quantizer. A report record queue of four entries holds the settings and the
+candidate port numbers of each report in flight, and each unit keeps its own
+pointer into it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Work for one report (four points, K = 12)
+     - Cycles
+   * - Ingest
+     - csi_ingest
+     - accepts 2,048 beats, keeps the K strongest ports of each point
+     - 2,048 at one beat a cycle
+   * - Projection
+     - csi_projection, K x csi_projection_lane
+     - one complex multiply-accumulate a cycle in each lane
+     - 512 a point
+   * - Coefficient store
+     - csi_coef_store
+     - 16 banks, arbitration between projection, quantizer and energy
+     -
+   * - Energy
+     - csi_energy
+     - energy of every atom, written as rows and columns
+     - about 16 K a point
+   * - Pursuit
+     - csi_pursuit
+     - 11 subsets, 6 cycles a pick
+     - at most 2,100
+   * - Quantizer and report
+     - csi_quantizer, csi_report
+     - combiner, amplitude and phase codes, 64-bit stream
+     - reads done within 300
+   * - Registers
+     - csi_regs, csi_settings_sync
+     - register port, staged and active settings, status
+     -
+
+Common modules are csi_clock_gate (ICGx1_ASAP7_75t_R with its test enable on
+scan_en), csi_sync, csi_reset_sync and one wrapper for each SRAM type. Every
+unit has a clock gate that opens only while it has work.
+
+Pipeline over reports
+~~~~~~~~~~~~~~~~~~~~~
+
+While ingest takes report N+1, projection and energy follow it point by
+point, pursuit works on report N and the quantizer sends report N-1. Reports
+N-1 and N+1 share a parity, so each half of the coefficient and energy stores
+is released by its last reader:
+
+* projection of a report's first projected point waits until the quantizer
+  has released that half of the coefficient banks (report N-2 done);
+* energy of a report's first point waits until pursuit has released that
+  half of the energy store;
+* ingest holds est_tready low before a point's first beat while projection
+  of the previous report still reads that point's raw buffer, and before a
+  report's first beat while no record entry is free.
+
+An accepted first beat waits in ingest's input register, with its captured
+settings, until the raw buffer of the report's first point is free. Every
+report, an error report included, takes a record entry and passes through
+every unit in order. A unit that has no work for a report (an error report)
+passes it on and releases whatever half it holds. Ingest (2,048 cycles) and
+pursuit (at most 2,100) are the slowest stages. The coefficient half is held
+from projection of report N until the quantizer finishes it, which needs a
+report period of about 2,390 cycles at K = 14 and about 2,350 at K = 12,
+inside the 2,560-cycle budget.
+
+Ingest
+~~~~~~
+
+Ingest sums each port's power over its 16 beats while it writes them into a
+free slot of that point's raw buffer (fakeram_256x128, slot j at addresses
+``16j`` to ``16j+15``, word s). Each raw buffer has K+1 slots, so there is
+always a free slot for the incoming port. After the port's last beat the port
+takes a candidate place if fewer than K are kept or if it is stronger than
+the weakest kept candidate, whose slot becomes free. A slot map in flops
+lists the kept candidates in ascending port order, and when the point ends
+the port numbers are copied into the report's record.
+
+Projection
+~~~~~~~~~~
+
+Lane j takes candidate j. For each subband it holds that beat in a two-entry
+register and spends 32 cycles on the products for four antennas and eight
+bases. The 32 accumulators of a lane rotate as a ring, so a lane has no
+accumulator read multiplexer. Lanes start 8 cycles apart. In the last
+subband each finished accumulator leaves the ring for the coefficient bank
+of its antenna, and because of the 8-cycle offsets no bank takes more than
+one write a cycle. A lane starts the next point as soon as it finishes, so
+projection costs 512 cycles a point.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+The 16 coefficient banks are fakeram_256x64, one for each point and antenna.
+Each has one port, so projection's writes come first, then the quantizer's
+reads, then energy's reads. The quantizer and energy read the four banks of
+a point in parallel, and a read waits while any bank of that point is
+written.
+
+Energy
+~~~~~~
+
+After projection finishes point q, energy reads that point's four banks in
+parallel, one atom a cycle, and writes the row words, the column words and
+the column-sum word. Energy writes give way to pursuit's reads, and a half is
+written only after pursuit has released it.
+
+Pursuit
+~~~~~~~
+
+The loop is pipelined over exactly six cycles a pick, and picks do not
+overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - P1
+     - gains masked by eligibility, first argmax levels
+   * - P2
+     - argmax continued
+   * - P3
+     - final compare, winner, energy store address and enable
+   * - P4
+     - store read into a register (218 ps plus derate)
+   * - P5
+     - row or column selected and aligned to the gains
+   * - P6
+     - gains added or replaced; selection flags, counts and eligibility
+       updated
+
+Eligibility is kept as one flop for each point and kind, apart from the
+per-candidate selected flags, so that a later budget test changes only those
+eight next-state functions. The first-pick gains (row sums and column sums)
+are read once per report into flops, K+1 reads for each point with the
+points in parallel, and each subset starts from that copy. At the end of a
+report the best selection passes to the quantizer in a hand-off register,
+and pursuit then releases its energy half.
+
+Quantizer and report
+~~~~~~~~~~~~~~~~~~~~
+
+The quantizer computes both layers from each read of a point's four banks.
+A first pass over the atoms finds each layer's strongest, and a second codes
+every atom. csi_report packs the words, and the quantizer releases the
+coefficient half when its reads are done.
+
+Registers
+~~~~~~~~~
+
+csi_regs holds the staged settings on clk_ctrl. Writing the commit bit sends
+them to the core's active set through a four-phase request and acknowledge,
+each through csi_sync. The data waits in a transfer register with no reset
+and is held while the request is up, and the receiver takes it only on a
+request it has seen rise. Status (the report and error counters) returns the
+same way.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Contents
+     - Address
+   * - fakeram_256x128
+     - 4
+     - raw estimates, one per point
+     - slot, subband
+   * - fakeram_256x64
+     - 16
+     - coefficients, one per point and antenna
+     - half, candidate, basis
+   * - fakeram7_64x256
+     - 4
+     - atom energies, one per point
+     - half, word
+
+All are single-port with one cycle of read latency. The kit ships no model
+for fakeram7_64x256, and its other models OR a write into the old word, so
+the project has its own behavioural model of each (``tb/macros/``), which
+sign-off names.
+
+Late change
+-----------
+
+A later functional change masks candidates against a joint coefficient
+budget. For it the design has the reserved BUDGET register address, which
+reads 0, the per-point eligibility flops in pursuit, a subset end that
+follows eligibility rather than a pick count, and clusters of spare gates in
+the pursuit region and beside the register file.
