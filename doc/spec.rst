@@ -522,8 +522,11 @@ written only after pursuit has released it.
 Pursuit
 ~~~~~~~
 
-The loop is pipelined over exactly six cycles a pick, and picks do not
-overlap.
+Each point has its own group (csi_pursuit_point), placed beside that
+point's energy store. It holds the copy of the first-pick gains, the K+8
+working gains, the selection flags and counts, and its part of the search
+for the largest gain. The loop is pipelined over exactly six cycles a pick,
+and picks do not overlap.
 
 .. list-table::
    :header-rows: 1
@@ -531,26 +534,91 @@ overlap.
    * - Stage
      - Work
    * - P1
-     - gains masked by eligibility, first argmax levels
+     - eligibility joined to the gains, largest of each group of four
+       entries of a point
    * - P2
-     - argmax continued
+     - largest of the group winners of each point
    * - P3
-     - final compare, winner, energy store address and enable
+     - largest of the four point winners, energy store address and enable
    * - P4
-     - store read into a register (218 ps plus derate)
+     - store data of the winning point into that point's register (218 ps
+       plus derate)
    * - P5
-     - row or column selected and aligned to the gains
+     - row or column selected: the gains that take it and whether they are
+       replaced
    * - P6
-     - gains added or replaced; selection flags, counts and eligibility
-       updated
+     - gains added or replaced; selection flags, counts, captured energy
+       and eligibility updated
+
+Every level of the search (csi_pursuit_argmax) compares all pairs of its
+entries at once. The entries of a point are ordered ports then bases, each
+by index, and the points by number. A compared value is the 20-bit gain
+with the entry's eligibility as a 21st, top bit, and the lower entry wins a
+tie, so the tie rule needs no wider compare. The address of each point's
+winner is registered in P2 and goes to its store unchanged, so that only
+the enables wait for the last compare.
 
 Eligibility is kept as one flop for each point and kind, apart from the
 per-candidate selected flags, so that a later budget test changes only those
-eight next-state functions. The first-pick gains (row sums and column sums)
-are read once per report into flops, K+1 reads for each point with the
-points in parallel, and each subset starts from that copy. At the end of a
-report the best selection passes to the quantizer in a hand-off register,
-and pursuit then releases its energy half.
+eight next-state functions. A subset ends in the first free cycle after a
+pick in which no candidate of the subset is eligible. That cycle compares
+the subset's score with the best, loads the next subset's gains from the
+copy and clears the selection. Each subset start therefore costs one cycle.
+
+The first-pick gains (row sums and column sums) are read once per report
+into flops, K+1 reads for each point with the points in parallel, and each
+subset starts from that copy. Points that are not enabled are never read.
+At the end of a report the best selection is loaded into the hand-off
+register once the quantizer has released it (handoff_valid is 0), and
+energy_release pulses in the next cycle. An error report, and a report with
+fewer than two enabled points, makes no reads and no picks and is handed off
+at once with mask 0 and score 0. Every report, error reports included,
+gives one energy_release.
+
+A report takes 2,032 + K cycles from the start handshake to the next, when
+the hand-off register is free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles (four points, port_limit 8, basis_limit 4)
+   * - start handshake
+     - 1
+   * - gain copy, K+1 reads and the last data
+     - K + 2
+   * - subset starts and the final check
+     - 12
+   * - 336 picks
+     - 2,016
+   * - hand-off
+     - 1
+
+This is 2,040 at K = 8 and 2,046 at K = 14.
+
+A pick is traced inside csi_pursuit by these signals, valid in P3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - pick_strobe
+     - 1
+     - one cycle for each pick
+   * - pick_mask
+     - 4
+     - subset mask
+   * - pick_point
+     - 2
+     - point of the pick
+   * - pick_kind
+     - 1
+     - 0 for a port, 1 for a basis
+   * - pick_index
+     - 4
+     - candidate j or basis b
 
 Quantizer and report
 ~~~~~~~~~~~~~~~~~~~~
