@@ -86,18 +86,80 @@ def point_channel(rng, levels, frequencies, noise):
     return samples
 
 
-def sparse_channel(rng, scale_shift, basis_offset, strong=None, gain=1):
-    """A few strong ports and one to three strong DFT bases in the projected window."""
+def sparse_channel(rng, scale_shift, basis_offset, strong=None, gain=1, kept=None):
+    """A few strong ports and one to three strong DFT bases in the projected window.
+
+    With kept, the strong ports are drawn from kept, the rest of kept sits
+    well above every other port, and kept becomes the candidate set."""
     amplitude = amplitude_for(scale_shift) * gain
     strong = strong or rng.randint(3, 6)
-    strong_ports = set(rng.sample(range(model.PORTS), strong))
-    levels = [amplitude if p in strong_ports else amplitude * rng.randint(1, 5) // 16
-              for p in range(model.PORTS)]
+    if kept is None:
+        strong_ports = set(rng.sample(range(model.PORTS), strong))
+        levels = [amplitude if p in strong_ports else amplitude * rng.randint(1, 5) // 16
+                  for p in range(model.PORTS)]
+    else:
+        strong_ports = set(rng.sample(kept, min(strong, len(kept))))
+        levels = [amplitude if p in strong_ports
+                  else amplitude * rng.randint(6, 8) // 16 if p in kept
+                  else amplitude * rng.randint(1, 2) // 16
+                  for p in range(model.PORTS)]
     bases = rng.sample(range(model.BASES), rng.randint(1, 3))
     frequencies = [(basis_offset + b) % 16 for b in bases]
     if rng.random() < 0.3:
         frequencies.append(rng.randrange(16))
-    return point_channel(rng, levels, frequencies, max(2, amplitude // 64))
+    samples = point_channel(rng, levels, frequencies, max(2, amplitude // 64))
+    if kept is not None:
+        check_kept(samples, kept)
+    return samples
+
+
+def kept_ports(rng, start, candidates, spread=0):
+    """Candidate set of `candidates` ports from start, with spread ports left out at random."""
+    start = min(start, model.PORTS - candidates)
+    pool = range(start, min(start + candidates + spread, model.PORTS))
+    return sorted(rng.sample(pool, candidates))
+
+
+def check_kept(samples, kept):
+    powers = [model.port_power(port) for port in samples]
+    chosen = model.select_candidates(powers, len(kept))
+    assert chosen == sorted(kept), f"candidates {chosen}, planned {sorted(kept)}"
+
+
+BROAD_FLOOR = 3
+BROAD_TONE = 8
+
+
+def broad_channel(rng, kept, scale_shift, basis_offset):
+    """Noise on every port of kept plus one weak tone that the point's ports share.
+
+    The noise gives E of about BROAD_FLOOR on every atom and the tone about
+    BROAD_TONE more on its basis, so that gains a few units apart decide the
+    picks. Ports outside kept stay below the upper byte and rank last."""
+    sigma = (BROAD_FLOOR * 8192 / 4 ** (scale_shift - 3)) ** 0.5
+    noise = int(sigma * 3 ** 0.5)
+    tone_gain = (BROAD_TONE * 16384) ** 0.5 / 2 ** (scale_shift - 1)
+    frequency = (basis_offset + rng.randrange(model.BASES)) % 16
+    samples = []
+    for p in range(model.PORTS):
+        if p not in kept:
+            samples.append([[(rng.randint(0, 40), rng.randint(0, 40))
+                             for _ in range(model.ANTENNAS)] for _ in range(model.SUBBANDS)])
+            continue
+        tone = [(int(tone_gain * rng.uniform(0.3, 1.0)), rng.randrange(16))
+                for _ in range(model.ANTENNAS)]
+        port = []
+        for s in range(model.SUBBANDS):
+            beat = []
+            for gain, phase in tone:
+                t = (frequency * s + phase) % 16
+                h_i = rng.randint(-noise, noise) + (gain * model.COS[t] >> 14)
+                h_q = rng.randint(-noise, noise) + (gain * model.SIN[t] >> 14)
+                beat.append((clamp16(h_i), clamp16(h_q)))
+            port.append(beat)
+        samples.append(port)
+    check_kept(samples, kept)
+    return samples
 
 
 def beats_of(channels, point_enable):
@@ -126,28 +188,47 @@ def stream(rng, settings_list, **options):
 
 # cases
 
+# first candidate port of each report and point, so that every point sees ports 0 and 31
+WINDOW_STARTS = [0, 24, 11, 1, 17, 5, 22, 8, 14, 3]
+
+
+def windowed_stream(rng, candidates, settings_list, shift=0):
+    beats = []
+    for n, active in enumerate(settings_list):
+        channels = {}
+        for q in model.points_of(active["point_enable"]):
+            start = WINDOW_STARTS[(n + 3 * q + shift) % len(WINDOW_STARTS)]
+            kept = kept_ports(rng, start, candidates, spread=2 * (n % 2))
+            channels[q] = sparse_channel(rng, active["scale_shift"], active["basis_offset"],
+                                         kept=kept)
+        beats += beats_of(channels, active["point_enable"])
+    return beats
+
+
 def case_workload(rng, candidates):
     active = settings(point_enable=0b1111, rank=2, port_limit=8, basis_limit=4,
                       basis_offset=0, scale_shift=2, penalty=3000,
                       weight=weights(rng, 2))
     settings_list = [active] * 10
-    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+    return {"settings": settings_list, "beats": windowed_stream(rng, candidates, settings_list)}
 
 
 def case_stall(rng, candidates):
+    # reports 1 to 4 leave out point 0, so the halves held through the stalls belong to them
     settings_list = [
         settings(rank=2, port_limit=6, basis_limit=3, basis_offset=3, scale_shift=3,
                  penalty=1500, weight=weights(rng, 2)),
-        settings(rank=1, port_limit=8, basis_limit=4, basis_offset=14, scale_shift=1,
-                 penalty=0, weight=weights(rng, 1)),
-        settings(rank=2, port_limit=3, basis_limit=2, basis_offset=7, scale_shift=4,
-                 penalty=150000),
-        settings(rank=1, port_limit=5, basis_limit=1, basis_offset=0, scale_shift=2,
-                 penalty=400, weight=weights(rng, 1)),
-        settings(rank=2, port_limit=8, basis_limit=4, basis_offset=9, scale_shift=5,
-                 penalty=7000, weight=weights(rng, 2)),
+        settings(point_enable=0b1110, rank=1, port_limit=8, basis_limit=4, basis_offset=14,
+                 scale_shift=1, penalty=0, weight=weights(rng, 1)),
+        settings(point_enable=0b1110, rank=2, port_limit=3, basis_limit=2, basis_offset=7,
+                 scale_shift=4, penalty=150000),
+        settings(point_enable=0b1110, rank=1, port_limit=5, basis_limit=1, basis_offset=0,
+                 scale_shift=2, penalty=400, weight=weights(rng, 1)),
+        settings(point_enable=0b1110, rank=2, port_limit=8, basis_limit=4, basis_offset=9,
+                 scale_shift=5, penalty=7000, weight=weights(rng, 2)),
     ]
-    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+    beats = windowed_stream(rng, candidates, settings_list, shift=5)
+    return {"settings": settings_list, "beats": beats}
 
 
 def case_commit(rng, candidates):
@@ -250,17 +331,29 @@ def case_score(rng, candidates):
     return {"settings": settings_list, "beats": beats}
 
 
+def broad_report(rng, candidates, active):
+    channels = {}
+    for q in model.points_of(active["point_enable"]):
+        kept = kept_ports(rng, rng.randrange(model.PORTS), candidates, spread=rng.randint(0, 4))
+        channels[q] = broad_channel(rng, kept, active["scale_shift"], active["basis_offset"])
+    return beats_of(channels, active["point_enable"])
+
+
+def broad_settings(rng, mask, n):
+    rank = 1 + n % 2
+    return settings(point_enable=mask, rank=rank, port_limit=rng.randint(3, 8),
+                    basis_limit=rng.randint(2, 4), basis_offset=rng.randrange(16),
+                    scale_shift=rng.randint(1, 4), penalty=rng.randrange(48),
+                    weight=weights(rng, rank))
+
+
 def case_points(rng, candidates):
     masks = [0b0011, 0b0110, 0b1100, 0b1001, 0b0111, 0b1101, 0b0101, 0b1010]
-    settings_list = []
-    for n, mask in enumerate(masks):
-        rank = 1 + n % 2
-        settings_list.append(settings(
-            point_enable=mask, rank=rank, port_limit=rng.randint(2, 8),
-            basis_limit=rng.randint(1, 4), basis_offset=rng.randrange(16),
-            scale_shift=rng.randint(1, 4), penalty=rng.randrange(4000),
-            weight=weights(rng, rank)))
-    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+    settings_list = [broad_settings(rng, mask, n) for n, mask in enumerate(masks)]
+    beats = []
+    for active in settings_list:
+        beats += broad_report(rng, candidates, active)
+    return {"settings": settings_list, "beats": beats}
 
 
 def case_malformed(rng, candidates):
@@ -285,13 +378,38 @@ def case_malformed(rng, candidates):
     for n in (4, 5, 6):
         reports[n] = [(rng.getrandbits(128), True)]
 
+    # sequence numbers 8 to 21, so that the coefficient halves are held and released past 16
+    masks = [0b0011, None, 0b0111, 0b0111, None, 0b0111, 0b0111, None,
+             0b0111, 0b1110, 0b0110, 0b1011, None, 0b0111]
+
+    # every report has settings of its own, also where its first beat waits for a record entry
+    shared = {}
+    extra = {n: broad_settings(rng, mask or 0b0111, n)
+             for n, mask in enumerate(masks, start=len(reports)) if n not in shared}
+    for n, mask in enumerate(masks, start=len(reports)):
+        active = extra[shared.get(n, n)]
+        settings_list.append(active)
+        if mask is None:
+            reports.append([(rng.getrandbits(128), True)])
+        else:
+            reports.append(broad_report(rng, candidates, active))
+
+    # early est_tlast in point 0, and a late one two beats after the last expected beat
+    reports[11] = reports[11][:40]
+    reports[11][-1] = (reports[11][-1][0], True)
+    reports[13] = [(data, False) for data, _ in reports[13]]
+    reports[13] += [(rng.getrandbits(128), False), (rng.getrandbits(128), True)]
+
     beats = [beat for report in reports for beat in report]
     return {"settings": settings_list, "beats": beats}
 
 
 def case_reset_core(rng, candidates):
     settings_list = [settings()] * 6
-    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+    beats = []
+    for active in settings_list:
+        beats += broad_report(rng, candidates, active)
+    return {"settings": settings_list, "beats": beats}
 
 
 def case_reset_ctrl(rng, candidates):
