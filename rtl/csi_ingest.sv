@@ -82,6 +82,11 @@ module csi_ingest #(
   logic [3:0] points_above;
   logic [1:0] next_point;
   logic point_first_beat;
+  logic port_first;
+  logic port_first_next;
+  logic capture_busy;
+  logic capture_busy_next;
+  csi_pkg::settings_t captured;
   logic point_last_beat;
   logic expected_last;
   logic close_pending;
@@ -207,11 +212,26 @@ module csi_ingest #(
   assign head_last = skid_last[read_index];
   assign skid_count_next = skid_count + 2'(in_valid) - 2'(pop);
 
+  // The settings are taken when a report's first beat is accepted, and no further first beat is accepted
+  // until that report's record has opened, so that a commit landing in between cannot reach it.
+  assign port_first_next = accept ? est_tlast : port_first;
+  assign capture_busy_next = (capture_busy & ~open_report) | (accept & port_first);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       est_tready <= 1'b0;
+      port_first <= 1'b1;
+      capture_busy <= 1'b0;
     end else begin
-      est_tready <= (3'(skid_count_next) + 3'(est_tready)) <= 3'(SKID - 1);
+      est_tready <= ((3'(skid_count_next) + 3'(est_tready)) <= 3'(SKID - 1)) & ~(port_first_next & capture_busy_next);
+      port_first <= port_first_next;
+      capture_busy <= capture_busy_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & port_first) begin
+      captured <= active;
     end
   end
 
@@ -273,7 +293,7 @@ module csi_ingest #(
       if (open_report) begin
         report_open <= 1'b1;
         first_pending <= 1'b1;
-        point <= lowest_point(active.point_enable[2:0]);
+        point <= lowest_point(captured.point_enable[2:0]);
         port <= '0;
         subband <= '0;
       end
@@ -311,12 +331,12 @@ module csi_ingest #(
   // the record queue takes the settings in the same cycle
   always_ff @(posedge gated_clk) begin
     if (open_report) begin
-      point_enable <= active.point_enable;
+      point_enable <= captured.point_enable;
     end
   end
 
   assign record_open = open_report;
-  assign record_settings = active;
+  assign record_settings = captured;
 
   // beat stage
   always_ff @(posedge gated_clk) begin
