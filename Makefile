@@ -1,0 +1,125 @@
+PYTHON = python3
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+include flow/settings.mk
+include tools/tools.mk
+.EXPORT_ALL_VARIABLES:
+
+BUILD_DIR ?= build/csi_engine
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES = constraints/csi_engine_func.sdc constraints/csi_engine_shift.sdc constraints/csi_engine_common.sdc
+PIN = taskset -c $(CPUS)
+B = $(BUILD_DIR)
+S = $(B)/stamps
+stamp = @$(PYTHON) flow/stamp.py $@ $(1) $(foreach name,$(2),'value:$(name)=$($(name))')
+run = @mkdir -p $(B)/logs $(B)/reports; start=$$(date +%s); echo "$(2)"; \
+    $(PIN) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }; \
+    echo "seconds $$(( $$(date +%s) - start ))" > $(B)/logs/$(2).time
+
+.PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow FORCE
+
+flow: gds report metrics
+
+synth: $(B)/synth/csi_engine.v
+floorplan: $(B)/2_floorplan.odb
+pdn: $(B)/3_pdn.odb
+place: $(B)/4_place.odb
+cts: $(B)/5_cts.odb
+route: $(B)/6_route.odb
+gds: $(B)/final/csi_engine.gds doc/layout.png
+report: $(B)/reports/timing_func.txt $(B)/reports/timing_shift.txt
+
+# synthesis
+$(S)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,RTL_FILES CANDIDATES MACROS DONT_USE_CELLS SYNTH_EFFORT TOOL_VERSIONS)
+
+$(B)/synth/csi_engine.v: $(S)/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
+	rm -rf $(B)/synth && mkdir -p $(B)/synth
+	$(call run,env SYNTH_DIR=$(B)/synth TOP=$(DESIGN) SDC_FILE=constraints/csi_engine_func.sdc $(SYNTH_RUN),1_synth)
+	$(PYTHON) flow/cell_report.py $@ > $(B)/synth/cells.rpt
+	cat $(B)/synth/cells.rpt
+
+# floorplan: the outline and macro places come from the netlist
+FLOORPLAN_SETTINGS = FP_UTILIZATION FP_ASPECT FP_DIE_MARGIN FP_GRID_X FP_GRID_Y KEEPOUT_SIZE KEEPOUT_CENTER \
+    RAW_WEST_MARGIN RAW_CHANNEL RAW_STACK_GAP COEF_BAND ENERGY_BAND ENERGY_GAP ENERGY_CHANNEL MACRO_HALO \
+    TAP_DISTANCE ROW_MIN_WIDTH PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+
+$(S)/floorplan: $(B)/synth/csi_engine.v FORCE
+	$(call stamp,$< flow/floorplan.py flow/flowlib.py flow/2_floorplan.tcl flow/common.tcl,$(FLOORPLAN_SETTINGS))
+
+$(B)/2_floorplan.odb: $(S)/floorplan
+	mkdir -p $(B)/floorplan $(B)/logs
+	$(PYTHON) flow/floorplan.py $(B)/synth/csi_engine.v $(B)/floorplan/floorplan.json $(B)/floorplan/floorplan.tcl
+	$(call run,$(PNR_RUN) flow/2_floorplan.tcl,2_floorplan)
+
+# power grid
+$(S)/pdn: $(B)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/3_pdn.tcl flow/common.tcl,PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_STRAP_PITCH_M7 PDN_GRID_PITCH MACRO_HALO)
+
+$(B)/3_pdn.odb: $(S)/pdn
+	$(call run,$(PNR_RUN) flow/3_pdn.tcl,3_pdn)
+
+# placement, scan and spares
+$(S)/place: $(B)/3_pdn.odb FORCE
+	$(call stamp,$< $(SDC_FILES) flow/common.tcl flow/4_place.tcl flow/scan.tcl flow/spares.tcl flow/scan_chains.py \
+	    flow/flowlib.py flow/density.py,PLACE_DENSITY SCAN_CHAINS SCAN_CTRL_CHAIN DONT_USE_CELLS DONT_USE_EXCEPT)
+
+$(B)/4_place.odb: $(S)/place
+	$(call run,$(PNR_RUN) flow/4_place.tcl,4_place)
+	$(PYTHON) flow/density.py $(B)/4_place.def $(B)/floorplan/floorplan.json > $(B)/reports/4_place.density
+	cat $(B)/reports/4_place.density
+
+# clock tree and timing repair
+$(S)/cts: $(B)/4_place.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/scan.tcl flow/5_cts.tcl,CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN \
+	    SLEW_MARGIN CTS_EXTRA_ARGS)
+
+$(B)/5_cts.odb: $(S)/cts
+	$(call run,$(PNR_RUN) flow/5_cts.tcl,5_cts)
+
+# routing
+$(S)/route: $(B)/5_cts.odb FORCE
+	$(call stamp,$< flow/common.tcl flow/6_route.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+	    ROUTE_ADJUSTMENT ROUTE_SETUP_GATE FILL_CELLS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN)
+
+$(B)/6_route.odb: $(S)/route
+	$(call run,$(PNR_RUN) flow/6_route.tcl,6_route)
+
+# layout and picture
+$(S)/gds: $(B)/6_route.odb FORCE
+	$(call stamp,$< flow/7_gds.py,)
+
+$(B)/final/csi_engine.gds: $(S)/gds
+	mkdir -p $(B)/final
+	cp $(B)/6_route.def $(B)/final/csi_engine.def
+	$(call run,klayout -zz -r flow/7_gds.py -rd def_file=$(B)/final/csi_engine.def -rd out=$@,7_gds)
+
+doc/layout.png: $(B)/final/csi_engine.gds flow/picture.tcl
+	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final/csi_engine.def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=0.42 $(PICTURE_RUN) flow/picture.tcl,7_picture)
+
+# timing of each mode on the extracted routes
+$(B)/reports/timing_%.txt: $(B)/6_route.odb flow/report.tcl $(SDC_FILES)
+	$(call run,env MODE=$* $(PNR_RUN) flow/report.tcl,8_report_$*)
+
+metrics: $(B)/metrics.txt
+
+$(B)/metrics.txt: $(B)/6_route.odb $(B)/reports/timing_func.txt $(B)/reports/timing_shift.txt FORCE
+	$(PYTHON) flow/metrics.py $(B) > $@
+	$(EXCERPTS_RUN) $(B) > $(B)/reports/excerpts.txt
+	cat $@
+
+# checks
+early: $(B)/4_place.odb
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --early $(B)/4_place.def --out $(B)/signoff_early -j $(THREADS)
+
+check-floorplan: $(B)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/4_place.def --plan $(B)/floorplan/floorplan.json --chains $(B)/scan/chains.tsv
+
+check-floorplan-selftest: $(B)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --selftest $(B)/4_place.def --plan $(B)/floorplan/floorplan.json \
+	    --chains $(B)/scan/chains.tsv --scratch $(B)/selftest
+
+clean-flow:
+	rm -rf $(B)

@@ -1,0 +1,39 @@
+SIM_SOURCES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_FILES) \
+    tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
+V = build/verify
+
+.PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound
+
+# model self-tests, and the committed cases against the model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases-check:
+	rm -rf $(V)/cases && mkdir -p $(V)
+	$(PYTHON) model/gen_cases.py --out $(V)/cases > $(V)/cases.log 2>&1
+	diff -r -q $(V)/cases tests/cases
+
+# the testbench on the RTL, under sign-off's own bench check
+bench:
+	$(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4
+
+# four-state run from unknown flops: no control output may stay unknown after reset
+xcheck:
+	mkdir -p $(V)
+	printf '%s\n' $(SIM_SOURCES) tests/xcheck/csi_xcheck_tb.sv > $(V)/xcheck.f
+	$(SIM_RUN) -f $(V)/xcheck.f --top csi_xcheck_tb > $(V)/xcheck.log 2>&1 || { tail -5 $(V)/xcheck.log; exit 1; }
+	tail -1 $(V)/xcheck.log
+	grep -q "XCHECK PASS" $(V)/xcheck.log
+
+# cycle-exact comparison with the baseline, and the pick bound
+trace-compare:
+	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace
+
+trace-compare-netlist:
+	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace --netlist $(NETLIST)
+
+pick-bound:
+	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace
