@@ -16,7 +16,7 @@ run = @mkdir -p $(B)/logs $(B)/reports; start=$$(date +%s); echo "$(2)"; \
     $(PIN) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }; \
     echo "seconds $$(( $$(date +%s) - start ))" > $(B)/logs/$(2).time
 
-.PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow views FORCE
 
 flow: gds report metrics
 
@@ -110,6 +110,12 @@ $(B)/metrics.txt: $(B)/6_route.odb $(B)/reports/timing_func.txt $(B)/reports/tim
 	$(EXCERPTS_RUN) $(B) > $(B)/reports/excerpts.txt
 	cat $@
 
+# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
+views: $(B)/views/csi_engine_SS.lib $(B)/views/csi_engine_TT.lib $(B)/views/csi_engine_FF.lib
+
+$(B)/views/csi_engine_%.lib: $(B)/final/csi_engine.gds flow/8_views.tcl $(SDC_FILES)
+	$(call run,env VIEW_CORNER=$* $(PNR_RUN) flow/8_views.tcl,8_views_$*)
+
 # checks
 early: $(B)/4_place.odb
 	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --early $(B)/4_place.def --out $(B)/signoff_early -j $(THREADS)
@@ -123,3 +129,5 @@ check-floorplan-selftest: $(B)/4_place.odb
 
 clean-flow:
 	rm -rf $(B)
+
+include verify.mk

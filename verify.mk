@@ -18,7 +18,7 @@ bench:
 	$(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	$(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4
 
 # four-state run from unknown flops: no control output may stay unknown after reset
 xcheck:
@@ -37,3 +37,7 @@ trace-compare-netlist:
 
 pick-bound:
 	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace
+
+# the flow's own figures against the list of open items
+gate: $(B)/metrics.txt
+	$(PYTHON) scripts/ci_gate.py $(B)/metrics.txt signoff/pending

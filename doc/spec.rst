@@ -27,7 +27,7 @@ Parameters and names
      - Value
    * - K
      - candidate depth, ports kept per point (``CANDIDATES``)
-     - 12 planned, 8 to 14 accepted
+     - 8 (12 planned, 8 to 14 accepted)
    * - q
      - point
      - 0 to 3
@@ -417,7 +417,7 @@ pointer into it.
 
    * - Unit
      - Modules
-     - Work for one report (four points, K = 12)
+     - Work for one report (four points, K = 8)
      - Cycles
    * - Ingest
      - csi_ingest
@@ -665,6 +665,101 @@ All are single-port with one cycle of read latency. The kit ships no model
 for fakeram7_64x256, and its other models OR a write into the old word, so
 the project has its own behavioural model of each (``tb/macros/``), which
 sign-off names.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its long side along the data flow. It
+was fixed at RTL freeze from 62% utilization, where utilization is the
+standard-cell area after the scan flops are swapped in, plus the macro area,
+over the core area less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after synthesis (K = 8)
+     - 19,437 um2
+   * - growth from the scan flop swap (35,404 flops)
+     - 2,581 um2
+   * - macros (4 + 16 + 4)
+     - 23,078 um2
+   * - core area less keep-out at 62%
+     - 72,735 um2
+   * - keep-out
+     - 720 um2
+   * - core
+     - 384.48 x 192.24 um
+   * - die, with a 2.16 um margin
+     - 388.80 x 196.56 um (76,423 um2)
+
+The widths are snapped to the placement grid (0.432 um across, 2.16 um
+rows), which gives 61.6% at the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the west edge
+     - Contents
+   * - 0 to 10%
+     - ingest beside the est_ pins; the four raw buffers as two columns of
+       two, flush with the north and south core edges
+   * - 13 to 58%
+     - the projection lanes; the coefficient banks in rows of eight along
+       the north (points 0 and 1) and south (points 2 and 3) edges, pins
+       toward the lanes
+   * - 55 to 80%
+     - energy and pursuit around the keep-out; the energy stores in pairs at
+       the north and south edges, pins facing a shared channel
+   * - 80 to 100%
+     - quantizer and report beside the rpt_ pins; the register file under
+       the reg_ pins on the north edge
+
+The keep-out of the thermal and process monitor is 30 x 24 um, centered at
+60% of the core width and at mid-height. It carries a placement blockage and
+routing blockages on M1 to M4, and the rails and straps below M5 stop at its
+edge. clk_core enters at mid-width on the south edge. Signals route on M2 to
+M7. The grid has M1 and M2 rails, straps on M5 (2.16 um pitch), M6
+(4.32 um) and M7 (10.8 um), and draws the modem's M8 and M9 straps (1.6 um
+wide, 20 um pitch) over the block. The modem feeds each rail through bumps
+every 40 um on M9, and the static drop is analysed with those feed points
+(:doc:`integration`).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Plan
+   * - throughput
+     - 2,560 cycles a report
+     - ingest 2,048; pursuit 2,040 at K = 8; measured 2,264 by the bench
+   * - pick
+     - 6 cycles at most
+     - exactly 6
+   * - cells
+     - about 80,000
+     - about 119,000 at K = 8, the lowest K of the range
+   * - utilization
+     - 62%
+     - outline fixed at RTL freeze
+   * - IR drop
+     - 3% per rail
+     - logic at the workload's activity plus 52 mW of macros (3 mW per
+       256x128, 2 mW per other)
+   * - SLVT
+     - 32% of cells at most
+     - about 9% after synthesis
+
+RTL freeze
+----------
+
+The RTL was frozen at commit eb38658, with K = 8 and the outline above.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Late change
 -----------

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                keys.add(fields[0])
+    return keys
+
+
+def main():
+    metrics_file = Path(sys.argv[1])
+    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending"))
+    if not metrics_file.exists():
+        print(f"GATE FAIL: no metrics file {metrics_file}")
+        return 1
+    metrics = {}
+    for line in metrics_file.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            print(f"GATE FAIL: unparsed metrics line: {line}")
+            return 1
+        metrics[fields[0]] = fields[1]
+
+    required = ["func_setup_wns_clk_core_ps", "func_hold_wns_clk_core_ps", "shift_hold_wns_clk_core_ps",
+                "func_setup_wns_clk_ctrl_ps", "drc_violations", "utilization"]
+    missing = [key for key in required if key not in metrics]
+    if missing:
+        print(f"GATE FAIL: metrics lack {' '.join(missing)}")
+        return 1
+
+    failures = []
+    for key, value in metrics.items():
+        if "_wns_" in key and value != "nan" and float(value) < 0:
+            failures.append((f"flow_{key}", f"{key} = {value}"))
+    if int(metrics["drc_violations"]) != 0:
+        failures.append(("flow_drc_violations", f"router violations = {metrics['drc_violations']}"))
+
+    open_items = [(key, text) for key, text in failures if key not in pending]
+    for key, text in failures:
+        print(f"{'listed' if key in pending else 'FAIL  '} {key}: {text}")
+    if open_items:
+        print(f"GATE FAIL: {len(open_items)} unlisted misses")
+        return 1
+    print(f"GATE PASS: {len(metrics)} figures read, {len(failures)} listed misses")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
