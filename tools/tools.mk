@@ -19,3 +19,6 @@ EXCERPTS_RUN = tools/excerpts.sh
 
 # four-state simulation, compiled and run in one call
 SIM_RUN = $(SIM_TOOL) sim
+
+# netlist against the RTL, with the reference and job written by the script
+EQUIV_RUN = tools/equiv.sh
