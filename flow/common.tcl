@@ -39,6 +39,10 @@ proc read_constraints {} {
     read_sdc constraints/csi_engine_func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
     unset_path_exceptions -from [get_ports scan_in*]
+    # In the shift mode the reset ports are timed inputs, so their hold into the synchronizers is repaired too.
+    unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ctrl_n}]
+    set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports rst_core_n]
+    set_input_delay {*}[at_mean_arrival clk_ctrl] -min 0 [get_ports rst_ctrl_n]
     set_multicycle_path -setup 11 -from [get_ports scan_in*]
     set_multicycle_path -hold 10 -from [get_ports scan_in*]
     source $::platform/setRC.tcl

@@ -72,3 +72,8 @@ from = ["rst_ctrl_n"]
 to = ["u_ctrl_reset.stage1"]
 modes = ["func"]
 reason = "the control reset port is asynchronous and enters only through its two-flop synchronizer"
+
+[[fault]]
+patch = "tests/faults/xcheck_lost_reset.patch"
+command = "make xcheck"
+says = "unknown control output"
