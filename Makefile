@@ -131,3 +131,5 @@ clean-flow:
 	rm -rf $(B)
 
 include verify.mk
+include equiv.mk
+include checks.mk
