@@ -40,4 +40,13 @@ pick-bound:
 
 # the flow's own figures against the list of open items
 gate: $(B)/metrics.txt
-	$(PYTHON) scripts/ci_gate.py $(B)/metrics.txt signoff/pending
+	$(PYTHON) scripts/ci_gate.py $(B)/metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT)
+
+# a copy of the figures with a hold miss and too many SLVT cells, which the gate must reject
+gate-selftest: $(B)/metrics.txt
+	@mkdir -p $(V)/gate
+	sed -e 's/^func_hold_wns_clk_core_ps .*/func_hold_wns_clk_core_ps -3.0/' -e 's/^slvt_share .*/slvt_share 0.400/' \
+	    $(B)/metrics.txt > $(V)/gate/bad_metrics.txt
+	@if $(PYTHON) scripts/ci_gate.py $(V)/gate/bad_metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT); then \
+	    echo "gate-selftest FAIL: the gate passed a hold miss and an SLVT share of 40%"; exit 1; \
+	else echo "gate-selftest PASS: the gate rejected the bad figures"; fi

@@ -186,3 +186,16 @@ Second reading
      - Sums are kept in 20-bit fields (row sums at bits 147:128, column sums
        in 32-bit slots), and gains are 20 bits.
      - model tests of the precision bounds (``model/test_csi_model.py``)
+   * - 18
+     - medium
+     - A further reading of ingest: the settings that go with a report were
+       taken when the record opened, not with the first accepted beat, so a
+       commit that lands between the record opening and the first beat
+       could give the report the older settings while the model gives it
+       the newer ones.
+     - Ingest takes the report's settings together with its first
+       accepted beat (commit eb38658), the same rule as finding 14.
+     - run commit covers commits back to back before each report, but no
+       run forces a commit into the cycles between a record opening and the
+       first beat, so the race itself is not exercised: listed as an open
+       weakness of the bench

@@ -754,6 +754,13 @@ Budgets
    * - SLVT
      - 32% of cells at most
      - about 9% after synthesis
+   * - clock skew
+     - 89 ps at most (10% of the core period), each clock, each corner
+     - register and macro clock pins, without derates
+       (``make clock-check``)
+   * - clock insertion delay
+     - 450 ps at most at SS (half the core period), each clock
+     - the modem's tree balances against it; the timing views carry it
 
 RTL freeze
 ----------

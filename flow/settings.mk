@@ -53,6 +53,9 @@ SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 HOLD_MARGIN = 6
 SETUP_MARGIN = 0
 SLEW_MARGIN = 10
+# budgets of the finished trees, held by the clock check: skew at every corner, insertion at SS
+CLOCK_SKEW_MAX = 89
+CLOCK_LATENCY_MAX = 450
 
 # routing
 MIN_ROUTING_LAYER = M2

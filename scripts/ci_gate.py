@@ -14,8 +14,14 @@ def pending_keys(path):
 
 
 def main():
-    metrics_file = Path(sys.argv[1])
-    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending"))
+    args = [arg for arg in sys.argv[1:] if not arg.startswith("--slvt-limit=")]
+    limits = [arg.split("=", 1)[1] for arg in sys.argv[1:] if arg.startswith("--slvt-limit=")]
+    if not args or not limits:
+        print("GATE FAIL: usage: ci_gate.py METRICS [PENDING] --slvt-limit=SHARE")
+        return 1
+    slvt_limit = float(limits[0])
+    metrics_file = Path(args[0])
+    pending = pending_keys(Path(args[1]) if len(args) > 1 else Path("signoff/pending"))
     if not metrics_file.exists():
         print(f"GATE FAIL: no metrics file {metrics_file}")
         return 1
@@ -28,7 +34,7 @@ def main():
         metrics[fields[0]] = fields[1]
 
     required = ["func_setup_wns_clk_core_ps", "func_hold_wns_clk_core_ps", "shift_hold_wns_clk_core_ps",
-                "func_setup_wns_clk_ctrl_ps", "drc_violations", "utilization"]
+                "func_setup_wns_clk_ctrl_ps", "drc_violations", "utilization", "slvt_share"]
     missing = [key for key in required if key not in metrics]
     if missing:
         print(f"GATE FAIL: metrics lack {' '.join(missing)}")
@@ -40,6 +46,9 @@ def main():
             failures.append((f"flow_{key}", f"{key} = {value}"))
     if int(metrics["drc_violations"]) != 0:
         failures.append(("flow_drc_violations", f"router violations = {metrics['drc_violations']}"))
+
+    if float(metrics["slvt_share"]) > slvt_limit:
+        failures.append(("flow_slvt_share", f"SLVT share {metrics['slvt_share']} over {slvt_limit}"))
 
     open_items = [(key, text) for key, text in failures if key not in pending]
     for key, text in failures:
