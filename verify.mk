@@ -1,6 +1,7 @@
 SIM_SOURCES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL_FILES) \
     tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x256.sv
 V = build/verify
+TRACE_JOBS = 1
 
 .PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound
 
@@ -33,7 +34,23 @@ trace-compare:
 	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace
 
 trace-compare-netlist:
-	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace --netlist $(NETLIST)
+	@test -n "$(NETLIST)" || { echo "trace-compare-netlist: set NETLIST to a netlist"; exit 1; }
+	SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace --netlist $(NETLIST) \
+	    --jobs $(TRACE_JOBS)
+
+# a copy of the baseline with one report word a cycle late, which the comparison must reject
+trace-compare-selftest:
+	rm -rf $(V)/bad_baseline && cp -r tests/baseline $(V)/bad_baseline
+	$(PYTHON) -c "import pathlib, re; p = pathlib.Path('$(V)/bad_baseline/test=registers,seed=6.trace'); \
+	    t = p.read_text(); p.write_text(re.sub(r'^(\d+) word', lambda m: str(int(m.group(1)) + 1) + ' word', t, count=1, flags=re.M))"
+	@if SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace_selftest \
+	    --baseline $(V)/bad_baseline --jobs $(TRACE_JOBS); then \
+	    echo "trace-compare-selftest FAIL: the comparison passed a baseline with a word moved by a cycle"; exit 1; \
+	else echo "trace-compare-selftest PASS: the comparison rejected the altered baseline"; fi
+
+# directed tests and invariant checks for the mutants that the bench leaves alive, each also run on a bad copy
+mutant-tests:
+	SIM="$(SIM_RUN)" $(PIN) bash tests/mutants/run.sh $(V)/mutant_tests
 
 pick-bound:
 	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace

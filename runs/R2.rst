@@ -37,6 +37,22 @@ error, since ``runs/signoff.csv`` had no row yet. Each stood in
   time both reset inputs for hold (``flow/common.tcl``), and HOLD_MARGIN is
   6 ps.
 
+Worst paths
+-----------
+
+From the run's slack check:
+
+* setup, func, SS, +24.2 ps: u_projection.g_lane[3].u_lane.h_q[6] to
+  hq_sin[30], the lane's product of the rotated Q sample with a constant
+  sine of the basis (one multiply by a 14-bit constant, selected by a
+  case, in one cycle);
+* hold, func, FF, +5.3 ps: u_projection.bank_data_q[50] into the write data
+  of coefficient bank (2, 0), a macro input that needs hold at every corner;
+* hold, func, SS, +17.0 ps: within the report's skid buffer, out_data[51] to
+  skid_data[45] through the scan input;
+* hold, shift, every corner: rst_core_n into u_core_reset.stage1, the only
+  miss (above).
+
 Before and after
 ----------------
 

@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -57,8 +58,7 @@ def simulate(args, design, build):
             fail(f"missing source {source}")
     file_list = build / "files.f"
     file_list.write_text("\n".join(sources) + "\n")
-    results = {}
-    for plusargs in bench["plusargs"]:
+    def one(plusargs):
         name = run_name(plusargs)
         store = build / f"{name}.store"
         ports = build / f"{name}.ports"
@@ -73,16 +73,25 @@ def simulate(args, design, build):
         try:
             done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            fail(f"{name}: simulation timed out after {args.timeout} s")
+            return name, f"simulation timed out after {args.timeout} s"
         log = done.stdout + done.stderr
         (build / f"{name}.log").write_text(log)
-        lines = [line for line in log.splitlines() if line.strip()]
-        if done.returncode != 0 or not lines or lines[-1].strip() != "BENCH PASS":
-            fail(f"{name}: bench did not pass (exit {done.returncode}), see {build / (name + '.log')}")
+        # the bench's verdict is its last BENCH line; the simulator may print notes after it
+        verdicts = [line.strip() for line in log.splitlines() if line.startswith("BENCH ")]
+        if done.returncode != 0 or not verdicts or verdicts[-1] != "BENCH PASS":
+            return name, f"bench did not pass (exit {done.returncode}), see {build / (name + '.log')}"
         period = re.search(r"clk_core (\d+) ps", log)
         if not period:
-            fail(f"{name}: no clk_core period in the bench log")
-        results[name] = (store, ports, int(period.group(1)))
+            return name, "no clk_core period in the bench log"
+        return name, (store, ports, int(period.group(1)))
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(one, bench["plusargs"]))
+    results = {}
+    for name, outcome in outcomes:
+        if isinstance(outcome, str):
+            fail(f"{name}: {outcome}")
+        results[name] = outcome
     return results
 
 
@@ -137,7 +146,8 @@ def label(reads):
             subset.clear()
 
     for cycle in sorted(by_cycle):
-        accesses = by_cycle[cycle]
+        # accesses in one cycle have no order of their own, so they are taken by point
+        accesses = sorted(by_cycle[cycle])
         word = accesses[0][1] & 31
         if len(accesses) > 1 or word == 24:
             close()
@@ -178,6 +188,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--build", default="build/trace")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--jobs", type=int, default=1, help="simulations run side by side")
     args = parser.parse_args()
     os.chdir(ROOT)
     design = json.loads(Path("design.json").read_text())
