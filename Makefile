@@ -55,7 +55,8 @@ $(B)/2_floorplan.odb: $(S)/floorplan
 
 # power grid
 $(S)/pdn: $(B)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/3_pdn.tcl flow/common.tcl,PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_STRAP_PITCH_M7 PDN_GRID_PITCH MACRO_HALO)
+	$(call stamp,$< flow/3_pdn.tcl flow/common.tcl,PDN_STRAP_PITCH_M5 PDN_STRAP_PITCH_M6 PDN_STRAP_PITCH_M7 PDN_STRAP_WIDTH_M6 PDN_STRAP_WIDTH_M7 \
+	    PDN_GRID_PITCH MACRO_HALO)
 
 $(B)/3_pdn.odb: $(S)/pdn
 	$(call run,$(PNR_RUN) flow/3_pdn.tcl,3_pdn)

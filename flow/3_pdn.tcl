@@ -11,8 +11,8 @@ define_pdn_grid -name block -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH_M5) -offset 1.5
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH_M6) -offset 1.5
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_STRAP_PITCH_M7) -offset 3.0
+add_pdn_stripe -grid block -layer M6 -width $::env(PDN_STRAP_WIDTH_M6) -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH_M6) -offset 1.5
+add_pdn_stripe -grid block -layer M7 -width $::env(PDN_STRAP_WIDTH_M7) -spacing 0.544 -pitch $::env(PDN_STRAP_PITCH_M7) -offset 3.0
 add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_GRID_PITCH) -offset 5.0
 add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_GRID_PITCH) -offset 5.0
 add_pdn_connect -grid block -layers {M1 M2}
@@ -30,7 +30,7 @@ set halo [expr {$::env(MACRO_HALO) / 2}]
 define_pdn_grid -name sram -macro -cells $::env(MACROS) -halo [list $halo $halo $halo $halo] \
     -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH_M6) -offset 1.5
+add_pdn_stripe -grid sram -layer M6 -width $::env(PDN_STRAP_WIDTH_M6) -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH_M6) -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -32,7 +32,18 @@ Runs
      - 0
      - 23,217 (sign-off)
 
+   * - R3, K = 8
+     - eb38658, 48621e8
+     - whole sign-off
+     - +16.9 (flow), +28.5 (sign-off)
+     - 0
+     - +5.9 (all modes and corners)
+     - 48 congested edges with free tracks
+     - 0
+     - 23,207 (sign-off)
+
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
 workload, and ir, drc, lvs, equiv, rtl, gatesim, clocks and electrical
-passed. The R1 and R2 run records were not written.
+passed (``R2.rst``). R3 passed every check but IR, which read 3.61% on VSS
+with the modem's feed points (``R3.rst``).
