@@ -722,16 +722,19 @@ routing blockages on M1 to M4, and the rails and straps below M5 stop at its
 edge. clk_core enters at mid-width on the south edge. Signals route on M2 to
 M7. The grid has M1 and M2 rails and pairs of VDD and VSS straps on M5
 (0.12 um wide at a 2.16 um pitch), M6 (0.576 um at 4.32 um) and M7
-(1.088 um at 10.8 um), and draws the modem's M8 and M9 straps (1.6 um wide,
+(0.544 um at 5.4 um), and draws the modem's M8 and M9 straps (1.6 um wide,
 20 um pitch) over the block. The modem feeds each rail through bumps every
 40 um on M9, and the static drop is analysed with those feed points
 (:doc:`integration`).
 
-The M6 and M7 straps are twice the width first planned (0.288 and
-0.544 um). With the narrower straps, VSS dropped 3.61% under the south row
-of coefficient banks, which lie 20 to 40 um from the nearest VSS bump row
-(run R3). The wider straps take 27% of M6 and 20% of M7, against 13% and
-10% before, and bring the drop to 2.57% with the same feed points (run R4).
+The M6 straps are twice the width first planned (0.288 um) and the M7
+straps stand at half the planned pitch (10.8 um). With the first grid, VSS
+dropped 3.61% under the south row of coefficient banks, which lie 20 to
+40 um from the nearest VSS bump row (run R3). M6 and M7 at twice the metal
+brought the drop to 2.57% with the same feed points (run R4), but M7 straps
+of 1.088 um broke the layer's maximum width of 0.64 um, so M7 gets two
+0.544 um straps a rail in each 10.8 um instead. The straps take 27% of M6
+and 20% of M7, against 13% and 10% before.
 
 Budgets
 -------
