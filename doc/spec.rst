@@ -703,7 +703,7 @@ rows), which gives 61.6% at the frozen outline.
    * - From the west edge
      - Contents
    * - 0 to 10%
-     - ingest beside the est_ pins; the four raw buffers as two columns of
+     - ingest beside the ``est_`` pins; the four raw buffers as two columns of
        two, flush with the north and south core edges
    * - 13 to 58%
      - the projection lanes; the coefficient banks in rows of eight along
@@ -713,8 +713,8 @@ rows), which gives 61.6% at the frozen outline.
      - energy and pursuit around the keep-out; the energy stores in pairs at
        the north and south edges, pins facing a shared channel
    * - 80 to 100%
-     - quantizer and report beside the rpt_ pins; the register file under
-       the reg_ pins on the north edge
+     - quantizer and report beside the ``rpt_`` pins; the register file under
+       the ``reg_`` pins on the north edge
 
 The keep-out of the thermal and process monitor is 30 x 24 um, centered at
 60% of the core width and at mid-height. It carries a placement blockage and

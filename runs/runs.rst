@@ -41,9 +41,30 @@ Runs
      - 48 congested edges with free tracks
      - 0
      - 23,207 (sign-off)
+   * - R4, K = 8
+     - eb38658, 4b44eb6
+     - whole sign-off
+     - +19.6 (flow), +28.9 (sign-off)
+     - 0
+     - +2.2 (all modes and corners)
+     - 22 congested edges with free tracks
+     - 0 (router), 69 (sign-off deck, M7 width)
+     - 23,211 (sign-off)
+   * - R5, K = 8
+     - eb38658, 028e0f1
+     - signed off
+     - +26.7 (flow), +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - 56 congested edges with free tracks
+     - 0
+     - 23,221 (sign-off)
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
 workload, and ir, drc, lvs, equiv, rtl, gatesim, clocks and electrical
 passed (``R2.rst``). R3 passed every check but IR, which read 3.61% on VSS
-with the modem's feed points (``R3.rst``).
+with the modem's feed points (``R3.rst``). R4 passed IR with wider M6 and M7
+straps, and failed DRC on the M7 width and the RTL comparison
+(``R4.rst``). R5, with M7 at half the pitch instead, is signed off:
+SIGNOFF PASS with 29 checks passed (``R5.rst``).

@@ -1,15 +1,15 @@
 name,figure,value
 csi_engine,bench_report_cycles,2264
-csi_engine,cell_area_um2,23206.6
+csi_engine,cell_area_um2,23220.9
 csi_engine,core_area_um2,73912.4
 csi_engine,die_area_um2,76422.5
 csi_engine,excepted_endpoints,892
 csi_engine,exceptions,12
-csi_engine,hold_slack_ns,0.005932
+csi_engine,hold_slack_ns,0.005603
 csi_engine,max_delays_ns,0.892857
 csi_engine,period_ns,0.892857
-csi_engine,power_mw,186.88
-csi_engine,setup_slack_ns,0.028535
+csi_engine,power_mw,186.978
+csi_engine,setup_slack_ns,0.036069
 csi_engine,synth_cells,118594
 csi_engine,timed_endpoints,147200
-csi_engine,wire_length_um,1.08862e+06
+csi_engine,wire_length_um,1.09565e+06
