@@ -22,3 +22,6 @@ SIM_RUN = $(SIM_TOOL) sim
 
 # netlist against the RTL, with the reference and job written by the script
 EQUIV_RUN = tools/equiv.sh
+
+# the ECO's changes to existing registers, mapped alone
+ECO_DELTA_RUN = $(SYNTH_TOOL) tools/eco_delta.tcl
