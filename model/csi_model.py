@@ -17,6 +17,8 @@ LAYERS = 2
 BEATS_PER_POINT = PORTS * SUBBANDS
 GAIN_WIDTH = 20
 ENERGY_MAX = 65535
+REVISIONS = ("base", "eco")
+BUDGET_RESET = 255
 
 COS = [16384, 15137, 11585, 6270, 0, -6270, -11585, -15137,
        -16384, -15137, -11585, -6270, 0, 6270, 11585, 15137]
@@ -32,19 +34,32 @@ DEFAULT_SETTINGS = {
     "penalty": 0,
     "weight": [[(64 if r == l else 0, 0) for r in range(ANTENNAS)]
                for l in range(LAYERS)],
+    "budget": None,
 }
 
 REGISTER_NAMES = ["POINTS", "RANK", "LIMITS", "BASIS", "PENALTY"] + [
     f"WEIGHT{n}" for n in range(LAYERS * ANTENNAS)]
+ECO_REGISTER_NAMES = REGISTER_NAMES + ["BUDGET"]
 
 
-def default_settings():
+def default_settings(revision="base"):
     """Return a fresh copy of the settings after reset.
 
     A settings dict holds point_enable, rank (1 or 2), port_limit,
-    basis_limit, basis_offset, scale_shift, penalty and weight, where
-    weight[l][r] is the signed pair (I, Q) of layer l and antenna r."""
-    return copy.deepcopy(DEFAULT_SETTINGS)
+    basis_limit, basis_offset, scale_shift, penalty, weight and budget, where
+    weight[l][r] is the signed pair (I, Q) of layer l and antenna r. budget
+    is None in the base revision, which has no budget, and 0 to 255 in the
+    ECO revision."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision}")
+    settings = copy.deepcopy(DEFAULT_SETTINGS)
+    if revision == "eco":
+        settings["budget"] = BUDGET_RESET
+    return settings
+
+
+def revision_of(settings):
+    return "base" if settings.get("budget") is None else "eco"
 
 
 def _signed(value, bits):
@@ -94,12 +109,17 @@ def check_settings(settings):
         for pair in layer:
             if not all(-128 <= part <= 127 for part in pair):
                 raise ValueError("weight outside -128 to 127")
+    budget = settings.get("budget")
+    if budget is not None and not 0 <= budget <= 255:
+        raise ValueError("budget outside 0 to 255")
 
 
 # register images
 
 def settings_to_registers(settings):
-    """Return the 13 register words POINTS, RANK, LIMITS, BASIS, PENALTY, WEIGHT0..7."""
+    """Return the register words POINTS, RANK, LIMITS, BASIS, PENALTY, WEIGHT0..7.
+
+    An ECO set (budget not None) has BUDGET as a 14th word."""
     words = [
         settings["point_enable"] & 0xF,
         settings["rank"] - 1,
@@ -111,11 +131,15 @@ def settings_to_registers(settings):
         for r in range(ANTENNAS):
             weight_i, weight_q = settings["weight"][l][r]
             words.append((weight_i & 0xFF) | (weight_q & 0xFF) << 8)
+    if settings.get("budget") is not None:
+        words.append(settings["budget"])
     return words
 
 
 def registers_to_settings(words):
-    """Inverse of settings_to_registers, ignoring bits that have no field."""
+    """Inverse of settings_to_registers, ignoring bits that have no field.
+
+    13 words give a base set and 14 an ECO set."""
     weight = [[(_signed(words[5 + 4 * l + r], 8),
                 _signed(words[5 + 4 * l + r] >> 8, 8))
                for r in range(ANTENNAS)] for l in range(LAYERS)]
@@ -128,6 +152,7 @@ def registers_to_settings(words):
         "scale_shift": words[3] >> 8 & 0xF,
         "penalty": words[4] & 0xFFFFF,
         "weight": weight,
+        "budget": words[13] & 0xFF if len(words) > len(REGISTER_NAMES) else None,
     }
 
 
@@ -139,9 +164,15 @@ def settings_image(settings):
     return image
 
 
-def image_to_settings(image):
+def image_to_settings(image, revision="base"):
+    names = ECO_REGISTER_NAMES if revision == "eco" else REGISTER_NAMES
     return registers_to_settings(
-        [image >> (32 * n) & 0xFFFFFFFF for n in range(len(REGISTER_NAMES))])
+        [image >> (32 * n) & 0xFFFFFFFF for n in range(len(names))])
+
+
+def image_digits(revision="base"):
+    """Hex digits of one settings image line."""
+    return 8 * len(ECO_REGISTER_NAMES if revision == "eco" else REGISTER_NAMES)
 
 
 # beats and ranking
@@ -287,10 +318,15 @@ def subsets(point_enable):
             if mask & ~point_enable == 0 and len(points_of(mask)) >= 2]
 
 
-def pursue_subset(energy, mask, port_limit, basis_limit):
+def subset_atoms(port_count, basis_count):
+    return sum(port_count[q] * basis_count[q] for q in port_count)
+
+
+def pursue_subset(energy, mask, port_limit, basis_limit, budget=None):
     """Greedy pursuit of one subset.
 
-    Returns (captured, ports, bases, picks) with picks as (mask, point, kind, index)."""
+    budget None is the base revision. Returns (captured, ports, bases, picks)
+    with picks as (mask, point, kind, index)."""
     gain_limit = 1 << GAIN_WIDTH
     points = points_of(mask)
     port_gain = {q: row_sums(energy[q]) for q in points}
@@ -303,13 +339,19 @@ def pursue_subset(energy, mask, port_limit, basis_limit):
     picks = []
 
     while True:
+        atoms = subset_atoms(port_count, basis_count)
         winner = None
         for q in points:
-            if port_count[q] < port_limit:
+            port_open = port_count[q] < port_limit
+            basis_open = basis_count[q] < basis_limit
+            if budget is not None:
+                port_open = port_open and atoms + basis_count[q] <= budget
+                basis_open = basis_open and atoms + port_count[q] <= budget
+            if port_open:
                 for j, gain in enumerate(port_gain[q]):
                     if not port_taken[q][j] and (winner is None or gain > winner[0]):
                         winner = (gain, q, "port", j)
-            if basis_count[q] < basis_limit:
+            if basis_open:
                 for b, gain in enumerate(basis_gain[q]):
                     if not basis_taken[q][b] and (winner is None or gain > winner[0]):
                         winner = (gain, q, "basis", b)
@@ -348,11 +390,12 @@ def pursue_subset(energy, mask, port_limit, basis_limit):
     return captured, ports, bases, picks
 
 
-def pursue(energy, point_enable, port_limit, basis_limit, penalty):
+def pursue(energy, point_enable, port_limit, basis_limit, penalty, budget=None):
     """Run pursuit over every subset of the enabled points.
 
     energy[q] is the K x 8 list of E of point q (only enabled points are read).
-    The best subset is the one with the highest score, the earlier on a tie."""
+    The best subset is the one with the highest score, the earlier on a tie.
+    budget None is the base revision, 0 to 255 the ECO revision's budget."""
     best = None
     picks = []
     captured_by_mask = {}
@@ -360,7 +403,7 @@ def pursue(energy, point_enable, port_limit, basis_limit, penalty):
     selections = {}
     for mask in subsets(point_enable):
         captured, ports, bases, subset_picks = pursue_subset(
-            energy, mask, port_limit, basis_limit)
+            energy, mask, port_limit, basis_limit, budget)
         score = _check_signed(captured - penalty * len(points_of(mask)), 32, "score")
         picks.extend(subset_picks)
         captured_by_mask[mask] = captured
@@ -436,6 +479,9 @@ class Layer:
 
 def quantize_layer(values):
     """Amplitude and phase codes of one layer from the combiner outputs."""
+    # a budget too small for any atom leaves the layer empty
+    if not values:
+        return Layer(0, [])
     powers = [x_i * x_i + x_q * x_q for x_i, x_q in values]
     peak = max(powers)
     strongest = powers.index(peak)
@@ -543,7 +589,7 @@ def process_report(samples, settings, candidates, sequence):
         energy[q] = point_energy(coef[q], settings["scale_shift"])
 
     pursuit = pursue(energy, settings["point_enable"], settings["port_limit"],
-                     settings["basis_limit"], settings["penalty"])
+                     settings["basis_limit"], settings["penalty"], settings.get("budget"))
     layers = quantize(coef, pursuit, settings)
     words = report_words(settings, sequence, kept, pursuit, layers)
     return Report(sequence, settings, False, words, pursuit.picks, kept, coef,
@@ -642,6 +688,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Print the expected report words of a case directory.")
     parser.add_argument("case", help="case directory with beats.hex and settings.hex")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="revision of the settings images (eco adds BUDGET)")
     parser.add_argument("--settings", default="settings.hex",
                         help="settings file in the case directory (default settings.hex)")
     parser.add_argument("--candidates", type=int,
@@ -658,7 +706,7 @@ def main(argv=None):
         parser.error("no candidate depth in sizes.hex, give --candidates")
     beats = [(value & (1 << 128) - 1, bool(value >> 128 & 1))
              for value in read_hex(directory / "beats.hex")]
-    settings_list = [image_to_settings(value)
+    settings_list = [image_to_settings(value, args.revision)
                      for value in read_hex(directory / args.settings)]
     reports = run_stream(beats, settings_list, candidates)
     lines = [report_line(word, last) for report in reports for word, last in report.words]

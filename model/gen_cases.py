@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write the test vectors in tests/cases from the reference model."""
+"""Write the test vectors in tests/cases and tests/cases_eco from the reference model."""
 
 import argparse
+import collections
 import random
 import re
 import sys
@@ -86,12 +87,13 @@ def point_channel(rng, levels, frequencies, noise):
     return samples
 
 
-def sparse_channel(rng, scale_shift, basis_offset, strong=None, gain=1, kept=None):
+def sparse_channel(rng, scale_shift, basis_offset, strong=None, gain=1, kept=None, amplitude=None):
     """A few strong ports and one to three strong DFT bases in the projected window.
 
     With kept, the strong ports are drawn from kept, the rest of kept sits
-    well above every other port, and kept becomes the candidate set."""
-    amplitude = amplitude_for(scale_shift) * gain
+    well above every other port, and kept becomes the candidate set. amplitude
+    replaces the level that amplitude_for gives."""
+    amplitude = (amplitude or amplitude_for(scale_shift)) * gain
     strong = strong or rng.randint(3, 6)
     if kept is None:
         strong_ports = set(rng.sample(range(model.PORTS), strong))
@@ -353,7 +355,8 @@ def case_points(rng, candidates):
     beats = []
     for active in settings_list:
         beats += broad_report(rng, candidates, active)
-    return {"settings": settings_list, "beats": beats}
+    more_settings, more_beats = port_reports(rng, candidates)
+    return {"settings": settings_list + more_settings, "beats": beats + more_beats}
 
 
 def case_malformed(rng, candidates):
@@ -434,6 +437,75 @@ def case_registers(rng, candidates):
     return {"settings": settings_list, "beats": stream(rng, settings_list)}
 
 
+
+# The commit race of design review finding 18. Each report under test has its first beat accepted at
+# core cycle A, and a commit reaches the core's active set at cycle T = A + offset; the report must take
+# the new set exactly when T is before A (doc/interface.rst: "the first report whose first beat is
+# accepted after the core takes it"). With a record wait W > 0 the four record entries are held by
+# one-beat reports whose words wait on rpt_tready, the oldest one's word leaves at A + W and the record of
+# the report under test opens at A + W + 2; with W = 0 an entry is free and the record opens at A + 2.
+# The settings were once taken when the record opened, which gives the new set for every T before the
+# opening, so the offsets run from two cycles before A to two cycles past the opening.
+RACE_SWEEPS = [(6, -2, 9), (0, -2, 3)]
+RACE_FILLERS = 4
+
+
+def case_commit_race(rng, candidates):
+    # two sets of three points each, so the beats of a report make a whole report under either, and
+    # every field differs
+    first = settings(point_enable=0b0111, rank=1, port_limit=5, basis_limit=2, basis_offset=3,
+                     scale_shift=3, penalty=700, weight=weights(rng, 1))
+    second = settings(point_enable=0b1101, rank=2, port_limit=3, basis_limit=4, basis_offset=9,
+                      scale_shift=4, penalty=4000, weight=weights(rng, 2))
+    settings_list = []
+    beats = []
+    race = []
+    active, other = first, second
+    for wait, low, high in RACE_SWEEPS:
+        for offset in range(low, high + 1):
+            if wait:
+                for _ in range(RACE_FILLERS):
+                    settings_list.append(active)
+                    beats.append((rng.getrandbits(128), True))
+            taken = other if offset < 0 else active
+            race.append((len(settings_list), wait, offset, other))
+            settings_list.append(taken)
+            beats += report_of(rng, taken)
+            active, other = other, active
+    return {"settings": settings_list, "beats": beats, "race": race}
+
+
+# Lowest candidate port of points 0 to 3 in each of the reports that close the points case, with every
+# start from 0 to 24 taken at least once, and point 0 at 13 and 15, where mutant 3
+# (tests/mutants/03_report_port_constant.patch) changes the port bitmap. With port_limit 8 = K and no
+# penalty, the best subset is all four points with every candidate selected, so every candidate's bit of
+# the port bitmap is set in the header group.
+PORT_STARTS = [(13, 0, 24, 7), (15, 20, 3, 11), (24, 9, 16, 1), (0, 14, 22, 18),
+               (5, 23, 10, 2), (19, 4, 12, 21), (8, 17, 6, 23), (11, 21, 2, 13)]
+
+
+def port_reports(rng, candidates):
+    assert set(range(model.PORTS - candidates + 1)) <= {start for starts in PORT_STARTS for start in starts}
+    settings_list = []
+    beats = []
+    for n, starts in enumerate(PORT_STARTS):
+        rank = 1 + n % 2
+        active = settings(point_enable=0b1111, rank=rank, port_limit=8, basis_limit=1 + n % 4,
+                          basis_offset=rng.randrange(16), scale_shift=2, penalty=0,
+                          weight=weights(rng, rank))
+        channels = {q: sparse_channel(rng, active["scale_shift"], active["basis_offset"],
+                                      kept=list(range(start, start + candidates)))
+                    for q, start in enumerate(starts)}
+        settings_list.append(active)
+        beats += beats_of(channels, active["point_enable"])
+    for report, starts in zip(model.run_stream(beats, settings_list, candidates), PORT_STARTS):
+        assert report.pursuit.mask == 0b1111, "best subset is not all four points"
+        for q, start in enumerate(starts):
+            assert sorted(report.candidates[q][j] for j in report.pursuit.ports[q]) == \
+                list(range(start, start + candidates)), f"point {q}: not every candidate selected"
+    return settings_list, beats
+
+
 CASES = {
     "workload": case_workload,
     "stall": case_stall,
@@ -445,14 +517,231 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_ctrl": case_reset_ctrl,
     "registers": case_registers,
+    "commit_race": case_commit_race,
 }
 
 
-def build(name, candidates, seed=None):
+# ECO revision cases
+
+def pick_atoms(picks):
+    """(atoms before, atoms added) of every pick of one subset."""
+    ports = collections.Counter()
+    bases = collections.Counter()
+    result = []
+    for _, q, kind, _ in picks:
+        before = sum(ports[point] * bases[point] for point in ports)
+        result.append((before, bases[q] if kind == "port" else ports[q]))
+        (ports if kind == "port" else bases)[q] += 1
+    return result
+
+
+def check_budget(report):
+    """Atoms of every subset stay within the report's budget after every pick."""
+    budget = report.settings["budget"]
+    by_mask = collections.defaultdict(list)
+    for pick in report.picks:
+        by_mask[pick[0]].append(pick)
+    for mask, picks in by_mask.items():
+        for before, added in pick_atoms(picks):
+            assert before + added <= budget, (f"report {report.sequence} subset {mask:04b}: "
+                                              f"{before + added} atoms, budget {budget}")
+
+
+def binding_budget(energy, active, target, least_atoms):
+    """First pick k of the subset of all enabled points that is target and adds atoms.
+
+    Returns (k, budget) with budget the atoms after that pick, so that the
+    pick is taken with budget and refused with budget - 1, or None."""
+    limits = active["port_limit"], active["basis_limit"]
+    picks = model.pursue_subset(energy, active["point_enable"], *limits)[3]
+    for k, (pick, (before, added)) in enumerate(zip(picks, pick_atoms(picks))):
+        if pick[1:3] == target and added and before >= least_atoms:
+            return k, before + added
+    return None
+
+
+def check_binding(energy, active, k, budget):
+    """The base picks hold through pick k at budget and up to it at budget - 1."""
+    mask = active["point_enable"]
+    limits = active["port_limit"], active["basis_limit"]
+    base = model.pursue_subset(energy, mask, *limits)[3]
+    at_limit = model.pursue_subset(energy, mask, *limits, budget)[3]
+    past = model.pursue_subset(energy, mask, *limits, budget - 1)[3]
+    assert at_limit[:k + 1] == base[:k + 1], f"budget {budget} changes picks 0 to {k}"
+    assert sum(pick_atoms(at_limit)[k]) == budget, f"budget {budget} not reached at pick {k}"
+    assert past[:k] == base[:k] and past[k:k + 1] != base[k:k + 1], \
+        f"budget {budget - 1} does not first refuse pick {k}"
+
+
+def lead_point(rng, scale_shift, basis_offset, kind, lead):
+    """A point whose picks open the subset, lead picks of the other kind and then kind.
+
+    Its strong atoms are driven to the E cap. For a port, three ports carry
+    lead strong tones, so the bases come first. For a basis, lead ports carry
+    four tones each, so their row sums beat every column sum."""
+    level = 4 * amplitude_for(scale_shift)
+    ports, tones = (3, lead) if kind == "port" else (lead, 4)
+    strong = set(rng.sample(range(model.PORTS), ports))
+    levels = [level if p in strong else level // 128 for p in range(model.PORTS)]
+    frequencies = [(basis_offset + b) % 16 for b in rng.sample(range(model.BASES), tones)]
+    return point_channel(rng, levels, frequencies, max(2, level // 256))
+
+
+def binding_pair(rng, candidates, active, target, late, lead):
+    """Beats of one report and the budget that the target pick just meets.
+
+    An early pair binds at the first pick of the subset that adds atoms, at
+    the target point, while the other points run 12 dB below their usual
+    level. A late pair binds once the subset holds a quarter of the atoms
+    that the limits allow, on the first of up to six reports that reach it."""
+    q, kind = target
+    points = model.points_of(active["point_enable"])
+    scale_shift, offset = active["scale_shift"], active["basis_offset"]
+    least = len(points) * active["port_limit"] * active["basis_limit"] // 4 if late else 0
+    found = None
+    for _ in range(6 if late else 1):
+        if late:
+            channels = {p: sparse_channel(rng, scale_shift, offset) for p in points}
+        else:
+            channels = {p: lead_point(rng, scale_shift, offset, kind, lead) if p == q
+                        else sparse_channel(rng, scale_shift, offset,
+                                            amplitude=amplitude_for(scale_shift) // 4)
+                        for p in points}
+        energy = model.process_report(channels, active, candidates, 0).energy
+        found = binding_budget(energy, active, target, least)
+        if found:
+            break
+    assert found, f"no binding pick for point {q} {kind}"
+    k, budget = found
+    if not late:
+        assert (k, budget) == (lead, lead), \
+            f"point {q} {kind}: first atoms at pick {k}, budget {budget}, planned {lead}"
+    check_binding(energy, active, k, budget)
+    return beats_of(channels, active["point_enable"]), budget
+
+
+def binding_case(rng, candidates, targets, late):
+    """Two reports for each target (point, kind, mask), at the budget and one below it."""
+    settings_list = []
+    beats = []
+    for n, (q, kind, mask) in enumerate(targets):
+        rank = 1 + (n + late) % 2
+        active = settings(point_enable=mask, rank=rank, port_limit=8, basis_limit=4,
+                          basis_offset=rng.randrange(16), scale_shift=3,
+                          penalty=rng.choice([0, 0, 200]), weight=weights(rng, rank))
+        lead = 1 + n // 2 % 2
+        report, budget = binding_pair(rng, candidates, active, (q, kind), late, lead)
+        for value in (budget, budget - 1):
+            settings_list.append(dict(active, budget=value))
+            beats += report
+    return {"settings": settings_list, "beats": beats}
+
+
+def four_point_targets(kind):
+    return [(q, kind, 0b1111) for q in range(model.POINTS)]
+
+
+TWO_POINT_TARGETS = [(q, kind, 0b0011 if q < 2 else 0b1100)
+                     for q in range(model.POINTS) for kind in ("port", "basis")]
+
+
+def case_early_port(rng, candidates):
+    return binding_case(rng, candidates, four_point_targets("port"), late=False)
+
+
+def case_early_basis(rng, candidates):
+    return binding_case(rng, candidates, four_point_targets("basis"), late=False)
+
+
+def case_early_two(rng, candidates):
+    return binding_case(rng, candidates, TWO_POINT_TARGETS, late=False)
+
+
+def case_late_port(rng, candidates):
+    return binding_case(rng, candidates, four_point_targets("port"), late=True)
+
+
+def case_late_basis(rng, candidates):
+    return binding_case(rng, candidates, four_point_targets("basis"), late=True)
+
+
+def case_late_two(rng, candidates):
+    return binding_case(rng, candidates, TWO_POINT_TARGETS, late=True)
+
+
+def case_zero_one(rng, candidates):
+    # penalties make the tie of empty subsets visible in the score
+    settings_list = [
+        settings(point_enable=0b1111, rank=1, scale_shift=3, penalty=0,
+                 weight=weights(rng, 1), budget=0),
+        settings(point_enable=0b1110, rank=2, basis_offset=5, scale_shift=3, penalty=3000,
+                 weight=weights(rng, 2), budget=0),
+        settings(point_enable=0b1001, rank=2, port_limit=3, basis_limit=2, scale_shift=2,
+                 penalty=17, weight=weights(rng, 2), budget=0),
+        settings(point_enable=0b1111, rank=2, basis_offset=9, scale_shift=3, penalty=0,
+                 weight=weights(rng, 2), budget=1),
+        settings(point_enable=0b0110, rank=1, basis_offset=12, scale_shift=4, penalty=250,
+                 weight=weights(rng, 1), budget=1),
+        settings(point_enable=0b1011, rank=1, port_limit=1, basis_limit=1, scale_shift=3,
+                 penalty=40, weight=weights(rng, 1), budget=1),
+    ]
+    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+
+
+def case_full(rng, candidates):
+    case = build("commit", candidates)
+    case["settings"] = [dict(active, budget=model.BUDGET_RESET) for active in case["settings"]]
+    case["same_as_base"] = True
+    return case
+
+
+def case_eco_workload(rng, candidates):
+    case = build("workload", candidates)
+    case["settings"] = [dict(active, budget=40) for active in case["settings"]]
+    return case
+
+
+SEQUENCE_BUDGETS = [40, 12, 40, 12, 0, 255, 0, 255, 1, 128]
+
+
+def case_sequence(rng, candidates):
+    # only the budget changes, so every commit between reports writes BUDGET alone
+    active = settings(point_enable=0b1111, rank=2, port_limit=8, basis_limit=4,
+                      basis_offset=2, scale_shift=2, penalty=1000, weight=weights(rng, 2))
+    settings_list = [dict(active, budget=budget) for budget in SEQUENCE_BUDGETS]
+    beats = windowed_stream(rng, candidates, settings_list)
+
+    # report 7 is cut by an early est_tlast in point 2
+    first = 7 * 4 * model.BEATS_PER_POINT
+    cut = first + 2 * model.BEATS_PER_POINT + 100
+    beats = beats[:cut] + beats[first + 4 * model.BEATS_PER_POINT:]
+    beats[cut - 1] = (beats[cut - 1][0], True)
+    return {"settings": settings_list, "beats": beats}
+
+
+ECO_CASES = {
+    "early_port": case_early_port,
+    "early_basis": case_early_basis,
+    "early_two": case_early_two,
+    "late_port": case_late_port,
+    "late_basis": case_late_basis,
+    "late_two": case_late_two,
+    "zero_one": case_zero_one,
+    "full": case_full,
+    "workload": case_eco_workload,
+    "sequence": case_sequence,
+}
+
+REVISION_CASES = {"base": CASES, "eco": ECO_CASES}
+
+
+def build(name, candidates, seed=None, revision="base"):
     """Return the stimulus of one case (settings, beats and any alternate outcome)."""
-    names = list(CASES)
-    rng = random.Random(names.index(name) + 1 if seed is None else seed)
-    return CASES[name](rng, candidates)
+    cases = REVISION_CASES[revision]
+    names = list(cases)
+    first = 1 if revision == "base" else 101
+    rng = random.Random(names.index(name) + first if seed is None else seed)
+    return cases[name](rng, candidates)
 
 
 # files
@@ -469,17 +758,37 @@ def write_reports(directory, suffix, case, reports):
     return len(words)
 
 
+def image_lines(settings_list):
+    lines = []
+    for active in settings_list:
+        digits = model.image_digits(model.revision_of(active))
+        lines.append(f"{model.settings_image(active):0{digits}x}")
+    return lines
+
+
 def write_case(directory, case, candidates):
     directory.mkdir(parents=True, exist_ok=True)
     reports = model.run_stream(case["beats"], case["settings"], candidates)
     if len(reports) != len(case["settings"]):
         raise RuntimeError(f"{directory.name}: {len(reports)} reports closed, "
                            f"{len(case['settings'])} expected")
+    revisions = {model.revision_of(active) for active in case["settings"]}
+    if len(revisions) != 1:
+        raise RuntimeError(f"{directory.name}: settings of both revisions")
+
+    if revisions == {"eco"}:
+        for report in reports:
+            check_budget(report)
+    if case.get("same_as_base"):
+        base = [dict(active, budget=None) for active in case["settings"]]
+        expected = model.run_stream(case["beats"], base, candidates)
+        if [report.words for report in reports] != [report.words for report in expected] or \
+                [report.picks for report in reports] != [report.picks for report in expected]:
+            raise RuntimeError(f"{directory.name}: reports differ from the base revision")
 
     write_lines(directory / "beats.hex",
                 [f"{int(last) << 128 | data:033x}" for data, last in case["beats"]])
-    write_lines(directory / "settings.hex",
-                [f"{model.settings_image(active):0104x}" for active in case["settings"]])
+    write_lines(directory / "settings.hex", image_lines(case["settings"]))
     words = write_reports(directory, "", case, reports)
     sizes = directory / "sizes.hex"
     sizes.write_text(sizes.read_text() + f"// candidates {candidates}\n")
@@ -493,10 +802,25 @@ def write_case(directory, case, candidates):
         write_reports(directory, "_alt", case, alternate)
         sizes = directory / "sizes_alt.hex"
         sizes.write_text(sizes.read_text() + f"// candidates {candidates}\n")
-        write_lines(directory / "settings_b.hex",
-                    [f"{model.settings_image(active):0104x}" for active in case["settings_b"]])
+        write_lines(directory / "settings_b.hex", image_lines(case["settings_b"]))
 
-    return len(reports), len(case["beats"]), words
+    if "race" in case:
+        # report under test, record wait, offset of the commit from the first beat, set committed
+        write_lines(directory / "race.hex",
+                    [f"{index:04x}{wait:02x}{offset & 0xFF:02x}{image}" for (index, wait, offset, _), image
+                     in zip(case["race"], image_lines([committed for *_, committed in case["race"]]))])
+
+    return reports, len(case["beats"]), words
+
+
+def summary_line(name, report):
+    settings = report.settings
+    picks = len(report.picks)
+    atoms = 0 if report.error else len(model.atom_list(report.pursuit))
+    best = "error" if report.error else f"best {report.pursuit.mask:04b}"
+    return (f"{name:11s} {report.sequence:2d} budget {settings['budget']:3d} "
+            f"rank {settings['rank']} points {settings['point_enable']:04b} {best:9s} "
+            f"atoms {atoms:3d} picks {picks:3d}")
 
 
 def main(argv=None):
@@ -504,20 +828,31 @@ def main(argv=None):
     parser.add_argument("--rtl", default=str(ROOT / "rtl" / "csi_engine.sv"),
                         help="RTL top to read CANDIDATES from")
     parser.add_argument("--candidates", type=int, help="override K")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"),
-                        help="output directory")
+    parser.add_argument("--revision", choices=model.REVISIONS, default="base",
+                        help="revision whose cases to write (default base)")
+    parser.add_argument("--out", help="output directory (default tests/cases, or "
+                        "tests/cases_eco for the ECO revision)")
     parser.add_argument("cases", nargs="*", help="cases to write (default all)")
     args = parser.parse_args(argv)
 
+    cases = REVISION_CASES[args.revision]
+    unknown = [name for name in args.cases if name not in cases]
+    if unknown:
+        parser.error(f"no {args.revision} case {', '.join(unknown)}")
+    out = Path(args.out or ROOT / "tests" / ("cases" if args.revision == "base" else "cases_eco"))
     candidates = args.candidates or read_candidates(args.rtl)
     start = time.perf_counter()
     total_beats = 0
-    for name in args.cases or CASES:
+    for name in args.cases or cases:
         case_start = time.perf_counter()
-        reports, beats, words = write_case(Path(args.out) / name,
-                                           build(name, candidates), candidates)
+        reports, beats, words = write_case(out / name,
+                                           build(name, candidates, revision=args.revision),
+                                           candidates)
         total_beats += beats
-        print(f"{name:12s} {reports:3d} reports {beats:7d} beats {words:6d} words "
+        if args.revision == "eco":
+            for report in reports:
+                print(summary_line(name, report))
+        print(f"{name:12s} {len(reports):3d} reports {beats:7d} beats {words:6d} words "
               f"{time.perf_counter() - case_start:6.2f} s")
     print(f"K = {candidates}, {total_beats} beats, {time.perf_counter() - start:.2f} s")
     return 0

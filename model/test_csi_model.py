@@ -10,6 +10,7 @@ import csi_model as model  # noqa: E402
 import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+ECO_CASES = Path(__file__).resolve().parent.parent / "tests" / "cases_eco"
 K = 12
 
 
@@ -40,6 +41,21 @@ def test_register_round_trip():
             weight=[[(rng.randint(-128, 127), rng.randint(-128, 127)) for _ in range(4)]
                     for _ in range(2)])
         assert model.image_to_settings(model.settings_image(settings)) == settings
+
+
+def test_eco_register_image():
+    words = model.settings_to_registers(model.default_settings("eco"))
+    assert len(words) == 14 and words[13] == 0xFF
+    assert model.registers_to_settings(words) == model.default_settings("eco")
+    assert len(model.settings_to_registers(model.default_settings())) == 13
+    for budget in (0, 1, 40, 127, 128, 254, 255):
+        settings = gen_cases.settings(rank=2, penalty=99, budget=budget)
+        image = model.settings_image(settings)
+        assert image >> 13 * 32 == budget
+        assert model.image_to_settings(image, "eco") == settings
+        assert model.image_to_settings(image)["budget"] is None
+    with pytest.raises(ValueError):
+        gen_cases.settings(budget=256)
 
 
 # precision
@@ -205,6 +221,159 @@ def test_basis_first_then_ports():
     point0 = [pick[2:] for pick in result.picks if pick[1] == 0]
     assert point0 == [("basis", 4), ("port", 0), ("port", 1)]
     assert result.captured[0b0011] == 400
+
+
+# budget
+
+def subset_picks(result, mask):
+    return [pick for pick in result.picks if pick[0] == mask]
+
+
+def atoms_after_each_pick(picks):
+    ports, bases = {}, {}
+    atoms = []
+    for _, q, kind, _ in picks:
+        counts = ports if kind == "port" else bases
+        counts[q] = counts.get(q, 0) + 1
+        atoms.append(sum(ports.get(p, 0) * bases.get(p, 0) for p in range(4)))
+    return atoms
+
+
+def random_report(rng, point_enable, rank):
+    settings = gen_cases.settings(point_enable=point_enable, rank=rank,
+                                  basis_offset=rng.randrange(16), scale_shift=3,
+                                  penalty=rng.randrange(4000), weight=gen_cases.weights(rng, rank))
+    samples = {q: gen_cases.sparse_channel(rng, 3, settings["basis_offset"])
+               for q in model.points_of(point_enable)}
+    return settings, samples
+
+
+def test_budget_255_gives_base_reports():
+    rng = random.Random(23)
+    for point_enable in (0b1111, 0b0101, 0b1010):
+        for rank in (1, 2):
+            settings, samples = random_report(rng, point_enable, rank)
+            base = model.process_report(samples, settings, K, 7)
+            eco = model.process_report(samples, dict(settings, budget=255), K, 7)
+            assert eco.words == base.words
+            assert eco.picks == base.picks
+            assert len(model.atom_list(base.pursuit)) > 0
+
+    # pursuit alone over many energies, limits and penalties
+    for _ in range(60):
+        energy = random_energy(rng, rng.randint(8, 14), top=rng.choice([50, 4000, 65536]))
+        arguments = (energy, rng.choice([0b0011, 0b1100, 0b0111, 0b1111]), rng.randint(1, 8),
+                     rng.randint(1, 4), rng.randrange(1 << 16))
+        base = model.pursue(*arguments)
+        eco = model.pursue(*arguments, budget=255)
+        assert (eco.mask, eco.score, eco.picks, eco.selections) == \
+            (base.mask, base.score, base.picks, base.selections)
+
+
+def test_atoms_never_exceed_budget():
+    rng = random.Random(29)
+    bound = 0
+    for _ in range(150):
+        energy = random_energy(rng, rng.randint(8, 14), top=rng.choice([50, 65536]))
+        enable = rng.choice([0b0011, 0b0110, 0b1011, 0b1111])
+        budget = rng.choice([0, 1, 2, 3, rng.randrange(40), rng.randrange(130), 255])
+        result = model.pursue(energy, enable, rng.randint(1, 8), rng.randint(1, 4),
+                              rng.randrange(1000), budget)
+        for mask in model.subsets(enable):
+            atoms = atoms_after_each_pick(subset_picks(result, mask))
+            assert all(count <= budget for count in atoms), (budget, atoms)
+            bound += bool(atoms) and atoms[-1] == budget
+    assert bound > 50
+
+
+def test_subset_ends_only_when_nothing_is_eligible():
+    rng = random.Random(31)
+    for _ in range(100):
+        energy = random_energy(rng, rng.randint(8, 14))
+        enable = rng.choice([0b0011, 0b1101, 0b1111])
+        port_limit, basis_limit = rng.randint(1, 8), rng.randint(1, 4)
+        budget = rng.randrange(70)
+        result = model.pursue(energy, enable, port_limit, basis_limit, 0, budget)
+        for mask, (ports, bases) in result.selections.items():
+            atoms = sum(len(ports[q]) * len(bases[q]) for q in ports)
+            for q in ports:
+                assert len(ports[q]) == port_limit or atoms + len(bases[q]) > budget
+                assert len(bases[q]) == basis_limit or atoms + len(ports[q]) > budget
+
+
+def test_budget_zero_selects_no_atom():
+    rng = random.Random(37)
+    for _ in range(40):
+        energy = random_energy(rng, K)
+        enable = rng.choice([0b0011, 0b0110, 0b1010, 0b0111, 0b1110, 0b1111])
+        penalty = rng.randrange(1 << 16)
+        result = model.pursue(energy, enable, rng.randint(1, 8), rng.randint(1, 4), penalty, 0)
+        for mask, (ports, bases) in result.selections.items():
+            assert result.captured[mask] == 0
+            assert result.scores[mask] == -penalty * len(ports)
+            for q in ports:
+                assert bool(ports[q]) != bool(bases[q])
+        assert result.mask == model.subsets(enable)[0]
+        assert result.score == -penalty * 2
+
+
+def test_budget_zero_report_words():
+    rng = random.Random(41)
+    for point_enable, rank in ((0b1111, 1), (0b1111, 2), (0b0110, 2), (0b1101, 1)):
+        settings, samples = random_report(rng, point_enable, rank)
+        report = model.process_report(samples, dict(settings, budget=0), K, 300)
+        words = [word for word, _ in report.words]
+        mask = model.subsets(point_enable)[0]
+        assert [last for _, last in report.words] == [False] * (len(words) - 1) + [True]
+        assert len(words) == 4 + 3 * rank
+        assert words[0] == model.header_word(mask, 0, rank, 0, 300, -settings["penalty"] * 2)
+        assert words[0] >> 8 & 0xFF == 0
+        assert words[4:] == [0, 0, 0] * rank
+
+        port_maps = [0] * 4
+        basis_maps = [0] * 4
+        for q in model.points_of(mask):
+            assert bool(report.pursuit.ports[q]) != bool(report.pursuit.bases[q])
+            for j in report.pursuit.ports[q]:
+                port_maps[q] |= 1 << report.candidates[q][j]
+            for b in report.pursuit.bases[q]:
+                basis_maps[q] |= 1 << b
+        assert words[1] == port_maps[0] | port_maps[1] << 32
+        assert words[2] == port_maps[2] | port_maps[3] << 32
+        assert words[3] == sum(basis_maps[q] << 8 * q for q in range(4)) | \
+            settings["basis_offset"] << 32
+
+
+def limit_energy():
+    """Two points whose base picks reach 2 atoms at pick 2, 4 at pick 3 and 8 in all."""
+    first = [[0] * 8 for _ in range(K)]
+    first[0][0], first[1][0], first[0][1], first[1][1] = 100, 90, 50, 40
+    second = [[0] * 8 for _ in range(K)]
+    second[0][0] = 10
+    return {0: first, 1: second}
+
+
+LIMIT_PICKS = [(3, 0, "basis", 0), (3, 0, "port", 0), (3, 0, "port", 1), (3, 0, "basis", 1)]
+
+
+def test_limit_energy_base_picks():
+    result = model.pursue(limit_energy(), 0b0011, 2, 2, 0)
+    assert result.picks[:4] == LIMIT_PICKS
+    assert atoms_after_each_pick(result.picks) == [0, 1, 2, 4, 4, 5, 6, 8]
+
+
+def test_budget_reached_exactly():
+    result = model.pursue(limit_energy(), 0b0011, 2, 2, 0, 4)
+    assert result.picks == LIMIT_PICKS + [(3, 1, "port", 0), (3, 1, "port", 1)]
+    assert atoms_after_each_pick(result.picks)[-1] == 4
+    assert result.captured[3] == 100 + 90 + 50 + 40
+
+
+def test_budget_one_past_the_pick():
+    result = model.pursue(limit_energy(), 0b0011, 2, 2, 0, 3)
+    assert result.picks == LIMIT_PICKS[:3] + [(3, 1, "port", 0), (3, 1, "basis", 0)]
+    assert atoms_after_each_pick(result.picks)[-1] == 3
+    assert result.captured[3] == 100 + 90 + 10
 
 
 # quantizer
@@ -392,6 +561,15 @@ def test_case_files_match_model(name, settings, report):
         assert model.main([str(directory), "--settings", settings, "--check", report]) == 0
 
 
+@pytest.mark.parametrize("name", ["zero_one", "early_two", "sequence"])
+def test_eco_case_files_match_model(name):
+    directory = ECO_CASES / name
+    assert (directory / "beats.hex").exists(), f"{directory} not generated"
+    assert model.main([str(directory), "--revision", "eco", "--check", "report.hex"]) == 0
+
+
 def test_case_files_start_with_generated_line():
-    for path in CASES.glob("*/*"):
+    paths = list(CASES.glob("*/*")) + list(ECO_CASES.glob("*/*"))
+    assert len(paths) > 50
+    for path in paths:
         assert path.read_text().splitlines()[0] == gen_cases.GENERATED, path
