@@ -199,3 +199,101 @@ Second reading
        run forces a commit into the cycles between a record opening and the
        first beat, so the race itself is not exercised: listed as an open
        weakness of the bench
+
+Review of the joint coefficient budget
+--------------------------------------
+
+The plan of the ECO revision (the joint coefficient budget in :doc:`spec`)
+was reviewed before any patch was written, by a reviewer who had only the
+requirements and the plan. A check of the first RTL patch against the
+extended model found one more fault (E8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Subset {0, 1}, budget 7, flat energies: each point takes its eight
+       ports first, and every basis is then masked, so the subset ends with
+       16 ports and no atom. Budgets from 1 to 7, not only 0, give subsets
+       without atoms, and points with ports but no bases, which the
+       quantizer had never received.
+     - The specification states what such a report carries. The quantizer
+       codes only points that have both ports and bases, so the report is
+       complete with an atom count of 0; the model gives the same words.
+     - runs budget_bind (cases zero_one, early_port, early_basis,
+       early_two) and model tests of reports without atoms
+   * - E2
+     - high
+     - The plan's estimate of about 300 cells had no breakdown. With 80
+       flops, load muxes, the record's read mux, the count adder and eight
+       9-bit compares it comes to about 378 cells before hold repair,
+       close to the limit of 400.
+     - The budget is read from the report's record entry instead of a
+       copy, the subset keeps the budget left instead of an atom count,
+       the logic is written and mapped as a patch for area, cells are sized
+       before any buffer is added, and each mask is folded into the last
+       gate ahead of its eligibility flop. The ECO stage and sign-off count
+       the cells.
+     - the ECO stage's count and sign-off's frozen and goals checks (run
+       records in ``runs/``)
+   * - E3
+     - medium
+     - At rank 2 a subset's report carries 2N coefficients, and counted
+       across layers against an 8-bit field the reset value 255 binds
+       (subset 1111, last pick, 2 x 128 = 256).
+     - The budget bounds the coefficients of each layer, as the codebook's
+       per-layer limit does; the specification states the reading and
+       why.
+     - model test that budget 255 gives the base reports at rank 1 and 2;
+       run budget_bind (case full)
+   * - E4
+     - medium
+     - A new clk_ctrl flop stitched into a clk_core chain has an untimed or
+       failing shift path, and many new flops on one leaf change its skew.
+     - Each new flop goes on the leaf of the nearest flop behind the same
+       clock gate and into that flop's chain, just ahead of it, so a chain
+       never mixes clocks; the ECO stage stops if it would.
+     - make eco-checks (scan shift through every chain, clock check) on
+       the ECO layout
+   * - E5
+     - low
+     - In P5 the count flops still hold the counts before the pick, so a
+       test that used them as they stand passes a basis that takes N past
+       the budget (budget 5, N' = 4, nP from 1 to 2).
+     - The flags use the count flop plus 1 where the registered winner is
+       that point and kind.
+     - run budget_bind (cases early_*, late_*: budgets at the limit and one
+       past it)
+   * - E6
+     - low
+     - The plan used spare gates without a budget for them.
+     - The spare clusters have been part of the layout since RTL freeze
+       for this change. A new gate takes a spare only where the spare's
+       function fits, it lies within 20 um and it drives at most two
+       pins.
+     - the ECO stage's log (spare gates used)
+   * - E7
+     - low
+     - The plan named only an RTL patch, while the requirements ask for the
+       test changes and the model first as well.
+     - The model carries the budget, switched off in the base revision,
+       and the testbench patch ``eco/csi_budget_bench.patch`` adds the
+       budget runs.
+     - make model-test; the ECO bench under sign-off
+   * - E8
+     - high
+     - The state group of a point is clocked only by its own picks, so
+       when a pick at point 0 takes N near the budget, point 1 keeps its old
+       flags and can still pick past the budget. The model gave different
+       reports in 9 of the 10 ECO cases.
+     - The state group of every point is also clocked in P6 of each pick,
+       which holds every other register of the group, and the flags count
+       only in P6.
+     - runs budget_bind (cases late_*) and budget_throughput

@@ -6,6 +6,11 @@ clk_core, the register port on clk_ctrl, and the two clocks are
 asynchronous. Every input goes to a flop and every output comes from a flop.
 The arithmetic behind the streams is in :doc:`spec`.
 
+Two revisions ship with the same ports, pins and timing views of the ports.
+The ECO revision adds the joint coefficient budget: the BUDGET register
+below, and the masking that it applies in pursuit. With BUDGET at its reset
+value the two revisions give the same reports, cycle for cycle.
+
 Ports
 -----
 
@@ -233,10 +238,11 @@ do addresses not listed. The staged settings read back as written.
      - busy, write_refused, commit_refused
    * - 0x0012
      - BUDGET
-     - 31:0
-     - reserved
-     - 0
-     - reads 0, writes ignored
+     - 7:0
+     - RW
+     - 0xFF
+     - joint coefficient budget (ECO revision); the base revision reads 0
+       and ignores writes
    * - 0x0013
      - REPORTS
      - 15:0, 31:16
@@ -244,9 +250,10 @@ do addresses not listed. The staged settings read back as written.
      - 0
      - reports sent, error reports sent
 
-The settings rows 0x0000 to 0x000F are the staged set. Writing 1 to COMMIT
-checks it. A set with fewer than two enabled points, a port_limit outside 1
-to 8 or a basis_limit outside 1 to 4 is refused: commit_refused is set and
+The settings rows 0x0000 to 0x000F, and BUDGET in the ECO revision, are
+the staged set. Writing 1 to COMMIT checks it, and any budget is accepted.
+A set with fewer than two enabled points, a port_limit outside 1 to 8 or a
+basis_limit outside 1 to 4 is refused: commit_refused is set and
 the active set is unchanged. Otherwise busy is set and the staged set crosses
 to the core, which takes it whole. busy clears when the four-phase crossing
 has returned to idle.

@@ -772,17 +772,222 @@ Budgets
      - 450 ps at most at SS (half the core period), each clock
      - the modem's tree balances against it; the timing views carry it
 
+Joint coefficient budget
+------------------------
+
+The ECO revision adds a joint budget on the coefficients of a subset. It is
+the only functional difference between the two revisions, which both ship.
+The base revision stops a subset only at the per-point limits. The ECO
+revision is built from the base revision's routed database by an ECO (see
+ECO implementation below), and its RTL is the base RTL with the patch
+``eco/csi_budget.patch``.
+
+Budget rule
+~~~~~~~~~~~
+
+The budget is the 8-bit setting ``budget`` (register BUDGET), with reset
+value 255. The atoms of a subset are the pairs of a selected port and a
+selected basis of the same point, so a subset with ``nP[q]`` ports and
+``nB[q]`` bases at each point q has
+
+.. code-block:: text
+
+   N = sum over q in the subset of nP[q] * nB[q]
+
+atoms. Each atom is one coefficient of each layer, so N is the number of
+coefficients that each layer can carry. The budget bounds each layer, as the
+codebook's limit on nonzero coefficients does, and at rank 2 the report
+carries up to 2N. Counting both layers against one 8-bit field would let the
+reset value bind at rank 2 (four points, eight ports and four bases give
+2 x 128 = 256 coefficients), so the two revisions could not give the same
+reports there. The rule is settled on the selection, because pursuit knows
+nothing of amplitudes: an atom counts even where its energy is 0 or its
+amplitude code turns out 0, so the number of atoms marked in each layer's
+bitmap is at most N, and a silent point's atoms count as well.
+
+Picking port j at point q adds ``nB[q]`` atoms, and picking basis b adds
+``nP[q]``, both counted before the pick. In the ECO revision a candidate is
+eligible only if it meets the per-point rule above and also
+
+.. code-block:: text
+
+   port at q:   N + nB[q] <= budget
+   basis at q:  N + nP[q] <= budget
+
+with N, nP and nB taken after the previous pick of the subset, at every
+point of the subset and not only the point of that pick. The test depends
+only on the point and the kind, not on the index, so it masks whole kinds of
+a point from the argmax. Ties, the gain updates, the captured
+energy and the score are unchanged. A subset ends, as before, in the first
+free cycle in which no candidate of the subset is eligible, which is at or
+before the per-point limits end it. The budget never refuses a pick of one kind
+at a point where the other kind is still empty, because that pick adds no
+atom. In particular the first pick of every subset is taken.
+
+With the budget at 255 the ECO revision behaves exactly as the base
+revision: N is at most 4 x 8 x 4 = 128, and N plus one more point's count
+is at most 136, at either rank.
+
+A small budget can leave points with ports and no bases, or bases and no
+ports, and such points carry no atom. With a budget of 0 no subset has an
+atom, and with small budgets and flat energies a subset can fill its port
+limits before any basis is taken (budget 7, two points of eight ports
+each), which also ends with no atom. A subset without atoms has captured
+energy 0 and score ``-penalty x |m|``. The quantizer codes only points that
+have both a port and a basis, so a best subset without atoms gives a
+complete report: the header carries the mask, the score and an atom count of
+0, the ports and bases words carry the selection, and each layer's group is
+a layer word with strongest index 0 and 0 coded atoms, followed by two zero
+bitmap words and no code words, so the report has ``4 + 3 x rank`` words.
+With a budget of 0 every subset scores ``-penalty x |m|``, and the first
+enabled subset of two points wins the tie. A budget of 1 to 127 ends some
+subsets early and gives fewer atoms than the limits allow, and a report is
+never longer or slower than in the base revision.
+
+Error reports and reports with fewer than two enabled points make no picks,
+so the budget does not affect them.
+
+Budget setting
+~~~~~~~~~~~~~~
+
+The budget is a per-report setting like every other. It is part of the
+staged set, crosses to the core with it on a commit, becomes part of the
+active set, and is taken into the report's record at the report's first
+beat. A commit therefore never changes the budget of a report in progress.
+Writes to BUDGET while a commit is busy are refused like writes to the other
+settings. In the base revision the BUDGET address reads 0 and ignores
+writes. A driver tells the revisions apart by reading BUDGET after a control
+reset: the ECO revision reads 255, and the base revision 0.
+
+Budget test in the loop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget test must not lengthen the pick, which stays at six cycles. The
+winning point and kind are known from P3 (``won`` and the candidate's word of
+each point), and the counts change only at the end of P6, so the test is
+made in P4 and P5, where the loop has most room, and only its result meets
+P6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget work
+   * - P4
+     - the budget left to the subset (budget minus N) reduced by the atoms
+       that the pick adds (``nB`` or ``nP`` of the winning point, before the
+       pick); at the subset's first pick it starts from the record's budget
+   * - P5
+     - for every point and kind, the count after the pick (the count flop,
+       plus 1 where the registered winner is this point and kind) against
+       the budget left, registered as eight flags
+   * - P6
+     - the state group of every point of the subset is clocked, and each of
+       the eight eligibility flops takes its base next state and the flag of
+       its point and kind
+   * - subset start
+     - nothing: the flags count only in P6, and every count is 0 until the
+       end of the first pick's P6, which marks the first pick
+
+Worst setup slack of each stage's endpoints on the routed base layout (run
+R5's database, SS, ``flow/loop_slack.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Worst slack (ps)
+   * - P1
+     - 368
+     - 48.2
+   * - P2
+     - 104
+     - 62.7
+   * - P3 (winner flags, pick gain)
+     - 24
+     - 93.4
+   * - P3 (energy store inputs)
+     - 1,056
+     - 44.0
+   * - P4
+     - 516
+     - 504.1
+   * - P5
+     - 8
+     - 302.6
+   * - P6
+     - 1,416
+     - 39.1
+
+The budget logic goes in P4 and P5, with hundreds of ps to spare. P6 gains
+one gate in front of each eligibility flop, about 20 ps against a worst
+slack of 39.1 ps over all P6 endpoints. The budget is not copied into
+pursuit: the report's record entry is held until the report has been sent,
+so pursuit reads it through the entry number that it already holds.
+
+New registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+     - Clock leaf
+   * - staged budget (csi_regs)
+     - 8
+     - register file's gated clock, clk_ctrl
+   * - transfer register (csi_settings_sync)
+     - 8
+     - control-side gated clock of the crossing
+   * - active budget (csi_settings_sync)
+     - 8
+     - core-side gated clock of the crossing
+   * - settings taken at the first beat (csi_ingest)
+     - 8
+     - ingest's clock
+   * - record entries (csi_record_queue)
+     - 32
+     - record queue's gated clock
+   * - budget left, first pick (csi_pursuit)
+     - 9
+     - pursuit's unit clock
+   * - budget flags (csi_pursuit_point)
+     - 8
+     - pursuit's clock
+
+Each new flop is a scan flop on the leaf of the nearest existing flop behind
+the same clock gate, and is stitched into that flop's scan chain, just ahead
+of it, so that a chain never mixes clocks. The 81 flops and their logic are
+counted by the ECO stage and by sign-off against the limit of 400 cells
+added, resized or moved.
+
+ECO implementation
+~~~~~~~~~~~~~~~~~~
+
+The base revision's RTL, scripts and database stay as they are. The ECO is
+a stage on the routed base database:
+
+#. The patched RTL is synthesized as a reference for equivalence.
+#. The new logic is written as a gate-level patch: new flops and their
+   logic, with inputs taken from existing registers of the base netlist by
+   name, and an AND-OR gate in front of each changed flop's D pin.
+#. Spare gates of the base layout are used where their type fits, and the
+   other new cells are placed near the logic that they connect to, with
+   every existing cell locked.
+#. New flops are connected to the leaf net of the nearest existing flop of
+   the same gated clock and stitched into the nearest chain.
+#. Only the nets whose pins changed are rerouted.
+
+Sign-off of the ECO revision has its own configuration with the same
+limits, a frozen comparison against the base routed database (pins, pin
+order, outline and clock tree, with the added flops named as exceptions)
+and a goal of at most 400 cells added, resized and moved.
+
 RTL freeze
 ----------
 
 The RTL was frozen at commit eb38658, with K = 8 and the outline above.
 Later RTL changes need a reason from a report, a review or a failing test.
-
-Late change
------------
-
-A later functional change masks candidates against a joint coefficient
-budget. For it the design has the reserved BUDGET register address, which
-reads 0, the per-point eligibility flops in pursuit, a subset end that
-follows eligibility rather than a pick count, and clusters of spare gates in
-the pursuit region and beside the register file.
+The ECO revision changes the RTL only by the patch in ``eco/``.
