@@ -1,0 +1,138 @@
+# ECO revision: the joint coefficient budget, applied to a copy of the base sources
+ECO_DIR = build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = eco/csi_budget.patch $(wildcard eco/csi_budget_bench.patch)
+ECO_COPY = rtl tb tests model scripts design.json verify.mk
+
+.PHONY: eco-src
+
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	git ls-files -z $(ECO_COPY) | xargs -0 cp --parents -t $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	if [ -d $(ECO_SRC)/tests/baseline_eco ]; then cp $(ECO_SRC)/tests/baseline_eco/*.trace $(ECO_SRC)/tests/baseline/; fi
+	touch $@
+
+eco-src: $(ECO_SRC)/.applied
+
+# the patched RTL, synthesized as the base was: the reference for equivalence and the source of new registers
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+ECO_REF = $(ECO_DIR)/ref
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_REF) RTL_FILES="$(ECO_RTL_FILES)" synth
+
+# the changes to existing registers and gates, as gates
+$(ECO_DIR)/delta.v: eco/csi_budget_delta.sv tools/eco_delta.tcl
+	@mkdir -p $(ECO_DIR)
+	DELTA_RTL=$< DELTA_NETLIST=$@ $(PIN) $(ECO_DELTA_RUN) > $(ECO_DIR)/delta.log 2>&1 || { tail -20 $(ECO_DIR)/delta.log; exit 1; }
+
+# the base layout as a netlist, whose nets the patch reuses by structure
+$(ECO_DIR)/base_routed.v: $(B)/6_route.odb scripts/write_netlist.tcl
+	@mkdir -p $(ECO_DIR)
+	ROUTED_DB=$(B)/6_route.odb NETLIST=$@ $(PIN) $(PNR_RUN) scripts/write_netlist.tcl > $(ECO_DIR)/base_routed.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/base_routed.log; exit 1; }
+
+# the patch: new registers and gates, and the pins that they rewire
+ECO_PATCH_INPUTS = $(ECO_DIR)/base_routed.v $(ECO_REF)/synth/csi_engine.v $(ECO_DIR)/delta.v eco/csi_budget_delta.map \
+    scripts/eco_patch.py
+
+$(ECO_DIR)/stamps/patch: $(ECO_DIR)/base_routed.v $(ECO_DIR)/delta.v eco-synth FORCE
+	$(call stamp,$(ECO_PATCH_INPUTS),)
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_DIR)/base_routed.v --ref $(ECO_REF)/synth/csi_engine.v \
+	    --delta $(ECO_DIR)/delta.v --map eco/csi_budget_delta.map --out $@ | tee $(ECO_DIR)/patch.log
+
+# the ECO stage on the routed base layout
+ECO_B = $(ECO_DIR)/csi_engine
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT FILL_CELLS
+
+$(ECO_DIR)/stamps/layout: $(ECO_DIR)/patch.tcl $(B)/6_route.odb FORCE
+	$(call stamp,$(ECO_DIR)/patch.tcl $(B)/6_route.odb $(B)/scan/chains.tsv flow/9_eco.tcl flow/common.tcl flow/scan.tcl,$(ROUTE_SETTINGS))
+
+$(ECO_B)/6_route.odb: $(ECO_DIR)/stamps/layout
+	@mkdir -p $(ECO_B)/logs $(ECO_B)/reports
+	@start=$$(date +%s); echo "9_eco"; \
+	BUILD_DIR=$(ECO_B) ECO_BASE=$(B) ECO_PATCH=$(ECO_DIR)/patch.tcl $(PIN) $(PNR_RUN) flow/9_eco.tcl \
+	    > $(ECO_B)/logs/9_eco.log 2>&1 || { tail -30 $(ECO_B)/logs/9_eco.log; exit 1; }; \
+	echo "seconds $$(( $$(date +%s) - start ))" > $(ECO_B)/logs/9_eco.time
+	grep -E '^(spare gates used|cells added|setup|hold)|worst slack' $(ECO_B)/logs/9_eco.log
+
+eco-layout: $(ECO_B)/6_route.odb
+
+.PHONY: eco-layout
+
+# equivalence of the ECO layout with the patched RTL
+ECO_CHECKS = build/checks/eco
+
+eco-equiv:
+	@test -f $(ECO_B)/6_route.odb || { echo "eco-equiv: no ECO layout in $(ECO_B)"; exit 1; }
+	mkdir -p $(ECO_CHECKS)/equiv
+	ROUTED_DB=$(ECO_B)/6_route.odb NETLIST=$(ECO_CHECKS)/equiv/routed.v $(PIN) $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $(ECO_CHECKS)/equiv/routed.log 2>&1 || { tail -20 $(ECO_CHECKS)/equiv/routed.log; exit 1; }
+	RTL_FILES="$(ECO_RTL_FILES)" $(PIN) $(EQUIV_RUN) $(ECO_CHECKS)/equiv/routed $(ECO_CHECKS)/equiv/routed.v \
+	    $(ECO_REF)/synth/stages
+
+.PHONY: eco-equiv
+
+# the ECO's design file for the sign-off command, with the base runs that do not fit its bench set apart
+ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_EXTRA_RUNS = '+test=stall +seed=2 +phase_ps=2711' '+test=churn +seed=3' '+test=score +seed=4 +phase_ps=3203' \
+    '+test=points +seed=5' '+test=malformed +phase_ps=1999' '+test=reset_ctrl +race=1 +seed=7 +phase_ps=2203'
+
+$(ECO_DESIGN): $(ECO_SRC)/.applied scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/design.json --out $@ --extra $(ECO_DIR)/extra_runs.json \
+	    --move $(ECO_EXTRA_RUNS)
+
+eco-design: $(ECO_DESIGN)
+
+.PHONY: eco-design
+
+# the ECO layout's GDS
+$(ECO_B)/final/csi_engine.gds: $(ECO_B)/6_route.odb flow/7_gds.py
+	mkdir -p $(ECO_B)/final
+	cp $(ECO_B)/6_route.def $(ECO_B)/final/csi_engine.def
+	klayout -zz -r flow/7_gds.py -rd def_file=$(ECO_B)/final/csi_engine.def -rd out=$@ > $(ECO_B)/logs/7_gds.log 2>&1 \
+	    || { tail -20 $(ECO_B)/logs/7_gds.log; exit 1; }
+
+eco-gds: $(ECO_B)/final/csi_engine.gds
+
+.PHONY: eco-gds
+
+# the project's own checks on the ECO revision: the RTL in the patched copy, the layout in its own folder
+ECO_TRACE = $(abspath $(ECO_DIR)/trace)
+
+eco-trace-compare: $(ECO_SRC)/.applied
+	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(ECO_TRACE) \
+	    --jobs $(TRACE_JOBS)
+
+eco-trace-compare-netlist: $(ECO_SRC)/.applied
+	@test -f $(ECO_B)/6_route.odb || { echo "eco-trace-compare-netlist: no ECO layout in $(ECO_B)"; exit 1; }
+	mkdir -p $(ECO_CHECKS)
+	ROUTED_DB=$(ECO_B)/6_route.odb NETLIST=$(abspath $(ECO_CHECKS))/routed.v $(PIN) $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $(ECO_CHECKS)/routed.log 2>&1 || { tail -20 $(ECO_CHECKS)/routed.log; exit 1; }
+	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(ECO_TRACE) \
+	    --netlist $(abspath $(ECO_CHECKS))/routed.v --jobs $(TRACE_JOBS)
+
+eco-xcheck: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify
+
+eco-clock-check:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) CHECKS_DIR=$(ECO_CHECKS) -o $(ECO_B)/6_route.odb clock-check
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) CHECKS_DIR=$(ECO_CHECKS) scan-shift
+
+eco-check-floorplan:
+	@test -f $(ECO_B)/6_route.def || { echo "eco-check-floorplan: no ECO layout in $(ECO_B)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py $(ECO_B)/6_route.def --plan $(B)/floorplan/floorplan.json \
+	    --chains $(ECO_B)/scan/chains.tsv
+
+eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare \
+    eco-trace-compare-netlist
+
+.PHONY: eco-trace-compare eco-trace-compare-netlist eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
+    eco-checks
