@@ -16,7 +16,7 @@ run = @mkdir -p $(B)/logs $(B)/reports; start=$$(date +%s); echo "$(2)"; \
     $(PIN) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }; \
     echo "seconds $$(( $$(date +%s) - start ))" > $(B)/logs/$(2).time
 
-.PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow views FORCE
+.PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow views views-selftest FORCE
 
 flow: gds report metrics
 
@@ -26,7 +26,7 @@ pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
 cts: $(B)/5_cts.odb
 route: $(B)/6_route.odb
-gds: $(B)/final/csi_engine.gds doc/layout.png
+gds: $(B)/final/csi_engine.gds doc/layout.png doc/floorplan.png
 report: $(B)/reports/timing_func.txt $(B)/reports/timing_shift.txt
 
 # synthesis
@@ -100,6 +100,10 @@ doc/layout.png: $(B)/final/csi_engine.gds flow/picture.tcl
 	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final/csi_engine.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.42 $(PICTURE_RUN) flow/picture.tcl,7_picture)
 
+doc/floorplan.png: $(B)/final/csi_engine.gds flow/floorplan_picture.py flow/flowlib.py
+	$(call run,env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py \
+	    -rd def_file=$(B)/final/csi_engine.def -rd out=$@ -rd picture_width=900,7_floorplan_picture)
+
 # timing of each mode on the extracted routes
 $(B)/reports/timing_%.txt: $(B)/6_route.odb flow/report.tcl $(SDC_FILES)
 	$(call run,env MODE=$* $(PNR_RUN) flow/report.tcl,8_report_$*)
@@ -111,11 +115,56 @@ $(B)/metrics.txt: $(B)/6_route.odb $(B)/reports/timing_func.txt $(B)/reports/tim
 	$(EXCERPTS_RUN) $(B) > $(B)/reports/excerpts.txt
 	cat $@
 
-# hand-off views: GDS, abstract, a timing model for each corner, netlist, parasitics and constraints
-views: $(B)/views/csi_engine_SS.lib $(B)/views/csi_engine_TT.lib $(B)/views/csi_engine_FF.lib
+# hand-off views of the routed layout
+# No stage of the flow is a prerequisite, so that the views of another build folder never start its flow.
+VIEWS = $(B)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = SS TT FF
+VIEW_CONSTRAINTS = $(SDC_FILES:constraints/%=$(B)/view_constraints/%)
+VIEW_FILES = $(addprefix $(VIEWS)/csi_engine,.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) \
+    $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=_$(mode)_%.lib)))
 
-$(B)/views/csi_engine_%.lib: $(B)/final/csi_engine.gds flow/8_views.tcl $(SDC_FILES)
-	$(call run,env VIEW_CORNER=$* $(PNR_RUN) flow/8_views.tcl,8_views_$*)
+views: $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py $(VIEWS) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+
+$(S)/views: FORCE
+	@mkdir -p $(VIEWS)
+	$(call stamp,$(B)/6_route.odb $(B)/6_route.spef $(B)/final/csi_engine.gds,MACROS)
+
+# The views are written from copies of the constraints without the board's driving cell, so that it can enter
+# no model's arcs or clock insertion delay, and the written constraints leave the drivers to the top.
+$(B)/view_constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "views: set_driving_cell left in $@"; rm $@; exit 1; }
+
+$(VIEWS)/csi_engine_%.lib: $(S)/views flow/8_views.tcl $(VIEW_CONSTRAINTS)
+	$(call run,env VIEW=$* $(PNR_RUN) flow/8_views.tcl,8_views_$*)
+
+$(VIEWS)/csi_engine_%.sdc: $(S)/views flow/8_sdc.tcl $(VIEW_CONSTRAINTS)
+	$(call run,env VIEW_MODE=$* $(PNR_RUN) flow/8_sdc.tcl,8_sdc_$*)
+
+$(VIEWS)/csi_engine.lef: $(S)/views flow/8_abstract.tcl
+	$(call run,$(PNR_RUN) flow/8_abstract.tcl,8_abstract)
+
+$(VIEWS)/csi_engine.v: $(S)/views scripts/write_netlist.tcl
+	$(call run,env ROUTED_DB=$(B)/6_route.odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl,8_netlist)
+
+$(VIEWS)/csi_engine.gds: $(S)/views
+	cp $(B)/final/csi_engine.gds $@
+
+$(VIEWS)/csi_engine.spef: $(S)/views
+	cp $(B)/6_route.spef $@
+
+# the slow model in place of the fast one, which the check must reject
+views-selftest:
+	@test -s $(VIEWS)/csi_engine_func_SS.lib || { echo "views-selftest: run make views first"; exit 1; }
+	rm -rf $(B)/views_selftest && mkdir -p $(B)/views_selftest
+	for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(B)/views_selftest/; done
+	ln -sf $$(realpath $(VIEWS)/csi_engine_func_SS.lib) $(B)/views_selftest/csi_engine_func_FF.lib
+	@if $(PYTHON) scripts/check_views.py $(B)/views_selftest --modes $(VIEW_MODES) --corners $(VIEW_CORNERS); then \
+	    echo "views-selftest FAIL: the check passed a fast model with the slow corner's arcs"; exit 1; \
+	else echo "views-selftest PASS: the check rejected the slow model as the fast one"; fi
 
 # checks
 early: $(B)/4_place.odb
@@ -134,3 +183,5 @@ clean-flow:
 include verify.mk
 include equiv.mk
 include checks.mk
+include signoff.mk
+include eco.mk

@@ -8,36 +8,151 @@ top. Its ports and registers are in :doc:`interface`, its floorplan in
 Views
 -----
 
-``make views`` writes the hand-off views of a routed layout into
-``build/csi_engine/views/``.
+``make views`` writes the hand-off views of a routed layout into ``views/``
+of its build folder, ``build/csi_engine/views/`` for this revision. Any
+build folder that holds the same layout files gets its own views with
+``make views BUILD_DIR=...``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Mode
+     - Corner
    * - layout
      - ``csi_engine.gds``
+     - both
+     - all
    * - abstract
      - ``csi_engine.lef``
-   * - timing models
-     - ``csi_engine_SS.lib``, ``csi_engine_TT.lib``, ``csi_engine_FF.lib``
+     - both
+     - all
    * - netlist
      - ``csi_engine.v``
+     - both
+     - all
    * - parasitics
      - ``csi_engine.spef``
+     - both
+     - all
    * - constraints
-     - ``csi_engine_func.sdc`` (as written by the router), and
-       ``constraints/csi_engine_func.sdc`` and
-       ``constraints/csi_engine_shift.sdc`` of the block
+     - ``csi_engine_func.sdc``
+     - func
+     - all
+   * - constraints
+     - ``csi_engine_shift.sdc``
+     - shift
+     - all
+   * - timing models
+     - ``csi_engine_func_SS.lib``, ``csi_engine_func_TT.lib``,
+       ``csi_engine_func_FF.lib``
+     - func
+     - SS, TT, FF
+   * - timing models
+     - ``csi_engine_shift_SS.lib``, ``csi_engine_shift_TT.lib``,
+       ``csi_engine_shift_FF.lib``
+     - shift
+     - SS, TT, FF
 
 Each timing model is written in a session that loads only its own corner,
-and from constraints without the board drivers, which the top supplies. The
-SRAM views of the kit are typical only, so every model's arcs through the
-macros are estimates.
+so the fast models carry the fast clock-to-output arcs. The models and the
+constraints are written from copies of the block's constraints without
+``set_driving_cell``, so that no board driver enters an arc or the clock
+insertion delay. The top's own drivers take its place. The constraints are written from the routed layout with
+propagated clocks, so each port budget refers to a register near the mean
+clock arrival (``-reference_pin``). The functional models have no arcs at
+the scan inputs, and scan_en and scan_mode are held constant in both modes.
+The SRAM views of the kit are typical only, so every model's arcs through
+the macros are estimates. The netlist has no fill, decap or tap cells, and
+the parasitics are the router's extraction of the routed layout. The
+abstract leaves M1 to M4 open over the monitor's keep-out.
+
+``make views`` fails unless every file is written and not empty, no
+written constraint has ``set_driving_cell``, and every clock-to-output arc
+and each clock's minimum period is shorter at TT than at SS and shorter at
+FF than at TT. On the views of run
+R5 the functional clock-to-output times at a 20 ps clock edge and 5 fF are
+460 to 848 ps at SS and 248 to 465 ps at FF.
+
+Clock insertion delay
+---------------------
+
+The models carry the insertion delay of each clock from its pin to the
+register clock pins. The figures below are the models' earliest and latest
+clock tree paths at a 20 ps edge at the pin, without derates, read from the
+views of the R5 layout (``build/csi_engine``, flow commit 028e0f1). They
+are the same in both modes. The modem's tree balances against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core min
+     - clk_core max
+     - clk_ctrl min
+     - clk_ctrl max
+   * - SS
+     - 314.9 ps
+     - 369.4 ps
+     - 233.8 ps
+     - 257.0 ps
+   * - TT
+     - 238.3 ps
+     - 277.3 ps
+     - 179.3 ps
+     - 195.0 ps
+   * - FF
+     - 193.6 ps
+     - 224.9 ps
+     - 147.6 ps
+     - 160.4 ps
+
+The models give the delay as a table over the edge rate at the pin. The
+clock check of run R5 (``make clock-check``) drives the clock ports through
+the board's BUFx4_ASAP7_75t_R, and read 321.5 to 377.7 ps for clk_core at
+SS.
+
+Hold margin
+-----------
+
+The block's hold margin is the worst hold slack of its sign-off in run R5.
+On this kit, hold paths inside a hardened block have read 4 to 6 ps worse in
+flat timing at a top than in the block alone, so the top must allow 6 ps for
+that loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - worst hold slack in the block, FF, both modes (sign-off, R5)
+     - +5.6 ps
+   * - loss in flat timing at a top
+     - 4 to 6 ps
+   * - worst hold slack in the block, expected in flat timing at the top
+     - +1.6 to -0.4 ps
+
+The block's margin does not cover the whole loss, and the models hold only
+the port arcs, so hold inside the block must be judged in flat timing at FF
+with ``csi_engine.v`` and ``csi_engine.spef`` read under the block's
+instance. A path inside the block that reads below 0 ps there goes back to
+the block for a hold fix, since the top can't add cells inside it. The worst
+path of R5 runs from u_ingest.stage_data[2] into the write data of raw
+buffer 3.
+
+No top has read these views yet, so neither the models nor the hold figure
+have been checked against flat timing of a top.
 
 Pins
 ----
+
+.. image:: floorplan.png
+   :width: 900
+
+The picture is the placement of run R5 (``make doc/floorplan.png``), with
+each standard cell coloured by its unit, the SRAM macros outlined, the
+keep-out hatched and the signal pins marked on their edges.
 
 .. list-table::
    :header-rows: 1
