@@ -3,7 +3,8 @@ SIM_SOURCES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 V = build/verify
 TRACE_JOBS = 1
 
-.PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound
+.PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound \
+    trace-compare-selftest pick-bound-selftest mutant-tests mutant-proofs
 
 # model self-tests, and the committed cases against the model
 model-test:
@@ -48,12 +49,43 @@ trace-compare-selftest:
 	    echo "trace-compare-selftest FAIL: the comparison passed a baseline with a word moved by a cycle"; exit 1; \
 	else echo "trace-compare-selftest PASS: the comparison rejected the altered baseline"; fi
 
-# directed tests and invariant checks for the mutants that the bench leaves alive, each also run on a bad copy
+# directed tests and invariant checks for the mutants that the bench leaves alive, each also run on a bad copy,
+# and the engine bench's own failure on mutants 3 and 108
 mutant-tests:
 	SIM="$(SIM_RUN)" $(PIN) bash tests/mutants/run.sh $(V)/mutant_tests
 
 pick-bound:
 	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace
+
+# copies of one baseline trace in which one pick takes seven cycles, which the bound must reject: the 2nd
+# pick of a report, the 13th (a place where the split by timing used to hide it) and the last pick of a
+# subset before the next subset's start; the unaltered copy must pass
+PICK_TRACE = tests/baseline/test=registers,seed=6.trace
+PICK_DELAYS = 1 12 50
+pick-bound-selftest:
+	rm -rf $(V)/pick_bound_selftest && mkdir -p $(V)/pick_bound_selftest/good
+	cp '$(PICK_TRACE)' $(V)/pick_bound_selftest/good/
+	@$(PYTHON) scripts/trace_regression.py bound --traces $(V)/pick_bound_selftest/good \
+	    > $(V)/pick_bound_selftest/good.log 2>&1 || { cat $(V)/pick_bound_selftest/good.log; \
+	    echo "pick-bound-selftest FAIL: the bound rejected the unaltered trace"; exit 1; }
+	@for pick in $(PICK_DELAYS); do \
+	    mkdir -p $(V)/pick_bound_selftest/bad$$pick && \
+	    $(PYTHON) -c "import pathlib, sys; source, pick, out = sys.argv[1:]; \
+	        rows = pathlib.Path(source).read_text().splitlines(); \
+	        picks = [r for r in rows if not r.startswith('#') and r.split()[1] not in ('copy', 'word')]; \
+	        late = int(picks[int(pick)].split()[0]); \
+	        shift = lambda r: r if r.startswith('#') or int(r.split()[0]) < late else ' '.join([str(int(r.split()[0]) + 1)] + r.split()[1:]); \
+	        pathlib.Path(out).write_text(''.join(shift(r) + chr(10) for r in rows)); \
+	        print(f'pick {pick} at cycle {late} and everything after it one cycle later')" \
+	        '$(PICK_TRACE)' $$pick "$(V)/pick_bound_selftest/bad$$pick/$(notdir $(PICK_TRACE))" || exit 1; \
+	    if $(PYTHON) scripts/trace_regression.py bound --traces $(V)/pick_bound_selftest/bad$$pick \
+	        > $(V)/pick_bound_selftest/bad$$pick.log 2>&1; then \
+	        cat $(V)/pick_bound_selftest/bad$$pick.log; \
+	        echo "pick-bound-selftest FAIL: the bound passed a trace in which pick $$pick takes seven cycles"; exit 1; \
+	    fi; \
+	    grep -h "took\|TRACE FAIL" $(V)/pick_bound_selftest/bad$$pick.log; \
+	done
+	@echo "pick-bound-selftest PASS: the bound rejected a seven-cycle pick at each of picks $(PICK_DELAYS) and passed the unaltered trace"
 
 # the flow's own figures against the list of open items
 gate: $(B)/metrics.txt

@@ -166,19 +166,152 @@ def label(reads):
     return rows
 
 
-def pick_gaps(rows):
-    gaps = []
-    previous = None
-    for row in rows:
-        fields = row.split()
-        if fields[1] == "copy":
-            previous = None
+# The pick bound cannot take subset boundaries from the timing: label() starts a new subset at every gap
+# other than six cycles, so a pick of seven cycles splits its subset in two, and when the two parts differ
+# in their points the long interval falls between "subsets" and is never counted. The boundaries are
+# therefore taken from the pursuit's structure (doc/spec.rst, Pursuit): after a gain copy over the enabled
+# points E, the subsets are the masks of two or more points of E in ascending order, and each point of a
+# subset gets the same number N of picks (port_limit + basis_limit, 2 to 12), so a complete report has
+# N times the sum of the subset sizes. N is the one value that fits the picks; a report cut by a reset fits
+# as a prefix, and if several N fit such a prefix an interval counts as a subset start when any of them
+# puts one there.
+PICKS_PER_POINT = range(2, 13)
+
+
+def report_subsets(enabled):
+    return [mask for mask in range(16) if mask & ~enabled == 0 and bin(mask).count("1") >= 2]
+
+
+def subset_starts(points, subsets, count):
+    """Indices of the picks that start a subset, and whether the report is complete, or None if the
+    picks (their points, in order) do not fit `count` picks a point."""
+    starts = []
+    index = 0
+    taken = {}
+    for number, point in enumerate(points):
+        if index >= len(subsets) or not subsets[index] >> point & 1:
+            return None
+        if not taken:
+            starts.append(number)
+        taken[point] = taken.get(point, 0) + 1
+        if taken[point] > count:
+            return None
+        if all(taken.get(q, 0) == count for q in range(4) if subsets[index] >> q & 1):
+            index += 1
+            taken = {}
+    return starts, index == len(subsets) and not taken
+
+
+# With the joint coefficient budget of the ECO revision a subset can end before its points reach their
+# limits, so the counts differ from point to point. Every point of a subset still takes at least its
+# first pick, which the budget never refuses, so the picks between two intervals of seven cycles or more
+# must cover exactly the points of the next subset in order. A pick of seven cycles inside a subset then
+# leaves a part that covers the wrong points, or one part too many.
+def budget_starts(picks, subsets):
+    segments = [[picks[0][1]]]
+    starts = [0]
+    for number in range(1, len(picks)):
+        if picks[number][0] - picks[number - 1][0] >= 7:
+            segments.append([])
+            starts.append(number)
+        segments[-1].append(picks[number][1])
+    if len(segments) > len(subsets):
+        return None
+    for segment, mask in zip(segments, subsets):
+        if sum(1 << point for point in set(segment)) != mask:
+            return None
+    return starts
+
+
+def pick_intervals(reads):
+    """Intervals of a run's picks: [(cycle, kind, cycles)], kind "pick" between two picks of a subset and
+    "start" across a subset start, plus a list of problems (picks that fit no subset order)."""
+    by_cycle = {}
+    for cycle, point, address in reads:
+        by_cycle.setdefault(cycle, []).append((point, address & 31))
+    reports = []
+    copying = False
+    for cycle in sorted(by_cycle):
+        accesses = by_cycle[cycle]
+        if len(accesses) > 1 or accesses[0][1] == 24:
+            if not copying:
+                reports.append({"copy": cycle, "enabled": 0, "picks": []})
+            copying = True
+            for point, _ in accesses:
+                reports[-1]["enabled"] |= 1 << point
             continue
-        cycle = int(fields[0])
-        if previous is not None and previous[1] == fields[1]:
-            gaps.append(cycle - previous[0])
-        previous = (cycle, fields[1])
-    return gaps
+        copying = False
+        if not reports:
+            return [], [f"store read at cycle {cycle} before any gain copy"]
+        point, word = accesses[0]
+        reports[-1]["picks"].append((cycle, point))
+    intervals = []
+    problems = []
+    for report in reports:
+        picks = report["picks"]
+        if not picks:
+            continue
+        subsets = report_subsets(report["enabled"])
+        points = [point for _, point in picks]
+        fits = {count: subset_starts(points, subsets, count) for count in PICKS_PER_POINT}
+        complete = [fit[0] for fit in fits.values() if fit and fit[1]]
+        choices = complete or [fit[0] for fit in fits.values() if fit]
+        if not choices:
+            budget = budget_starts(picks, subsets)
+            choices = [budget] if budget is not None else []
+        if not choices:
+            problems.append(f"the {len(picks)} picks after the gain copy at cycle {report['copy']} fit no order "
+                            f"of the subsets of points {report['enabled']:04b}")
+            continue
+        starts = set().union(*choices)
+        for number in range(1, len(picks)):
+            kind = "start" if number in starts else "pick"
+            intervals.append((picks[number][0], kind, picks[number][0] - picks[number - 1][0]))
+    return intervals, problems
+
+
+def trace_reads(path):
+    """Store reads of a .trace file, as parse() gives them (the half bit of the address is not kept)."""
+    reads = []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if line.startswith("#") or fields[1] == "word":
+            continue
+        if fields[1] == "copy":
+            reads.append((int(fields[0]), int(fields[2]), int(fields[3])))
+        else:
+            index = int(fields[4])
+            reads.append((int(fields[0]), int(fields[2]), index + 16 if fields[3] == "basis" else index))
+    return reads
+
+
+def check_bound(named_reads):
+    """Pick bound over the runs: every pick at most six cycles, and a subset start at most one more."""
+    worst = 0
+    picks_seen = 0
+    starts_seen = 0
+    faults = []
+    for name, reads in named_reads:
+        intervals, problems = pick_intervals(reads)
+        faults += [f"{name}: {problem}" for problem in problems]
+        for cycle, kind, cycles in intervals:
+            # across a subset start the last pick of a subset is followed by the start's own cycle
+            pick = cycles - 1 if kind == "start" else cycles
+            picks_seen += kind == "pick"
+            starts_seen += kind == "start"
+            worst = max(worst, pick)
+            if pick > 6:
+                what = "a pick" if kind == "pick" else "the last pick of a subset and the next subset's start"
+                faults.append(f"{name}: {what} took {cycles} core cycles up to the pick at cycle {cycle}")
+    if picks_seen == 0:
+        fail("no picks seen")
+    print(f"FIGURE pick_cycles_max {worst} over {picks_seen} pick intervals and {starts_seen} subset starts")
+    for fault in faults[:10]:
+        print(fault)
+    if len(faults) > 10:
+        print(f"... and {len(faults) - 10} more")
+    if faults:
+        fail(f"pick bound broken: {len(faults)} fault(s), the worst pick {worst} core cycles, more than six")
 
 
 def main():
@@ -189,22 +322,42 @@ def main():
     parser.add_argument("--build", default="build/trace")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--jobs", type=int, default=1, help="simulations run side by side")
+    parser.add_argument("--traces", help="bound: check the .trace files in this folder instead of simulating")
+    parser.add_argument("--only", action="append", default=[],
+                        help="record: only the runs with this name (test=...), repeatable")
+    parser.add_argument("--commit", help="record: commit named in the header (default HEAD)")
     args = parser.parse_args()
     os.chdir(ROOT)
     design = json.loads(Path("design.json").read_text())
+    if args.traces:
+        if args.mode != "bound":
+            fail("--traces goes with bound only")
+        files = sorted(Path(args.traces).glob("*.trace"))
+        if not files:
+            fail(f"no .trace files in {args.traces}")
+        check_bound([(path.stem, trace_reads(path)) for path in files])
+        print("TRACE PASS")
+        return
+    if args.only:
+        if args.mode != "record":
+            fail("--only goes with record only")
+        names = {run_name(plusargs) for plusargs in design["bench"]["plusargs"]}
+        unknown = set(args.only) - names
+        if unknown:
+            fail(f"no bench run named {', '.join(sorted(unknown))}")
+        design["bench"]["plusargs"] = [plusargs for plusargs in design["bench"]["plusargs"]
+                                       if run_name(plusargs) in args.only]
     build = Path(args.build) / ("netlist" if args.netlist else "rtl")
     results = simulate(args, design, build)
     baseline = Path(args.baseline)
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+    commit = args.commit or subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                                           text=True).stdout.strip()
     mismatches = 0
-    worst = 0
-    picks_seen = 0
+    named_reads = []
     for name, (store, ports, period) in results.items():
         reads, words = parse(store, ports, period)
+        named_reads.append((name, reads))
         rows = label(reads)
-        gaps = pick_gaps(rows)
-        picks_seen += len(gaps)
-        worst = max([worst] + gaps)
         text = "\n".join(rows + [f"{c} word {d} {l}" for c, d, l in words]) + "\n"
         target = baseline / f"{name}.trace"
         if args.mode == "record":
@@ -225,11 +378,7 @@ def main():
             else:
                 print(f"{name}: cycle-exact, {len(expected)} lines")
     if args.mode in ("compare", "bound"):
-        if picks_seen == 0:
-            fail("no picks seen")
-        print(f"FIGURE pick_cycles_max {worst} over {picks_seen} pick intervals")
-        if worst > 6:
-            fail(f"a pick took {worst} core cycles, more than six")
+        check_bound(named_reads)
     if mismatches:
         fail(f"{mismatches} runs differ from the baseline")
     print("TRACE PASS")

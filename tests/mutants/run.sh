@@ -141,6 +141,32 @@ else
   missed=1
 fi
 
+# mutants 3 and 108 change what leaves the ports, so the engine bench itself must fail on each: the points
+# run (whose last eight reports put every candidate of every point in the port bitmaps, with point 0's
+# first candidate at ports 13 and 15) on a patched copy. Mutant 108 reads free_slot, a flop with no reset, for a point's first slot, so in
+# this four-state simulator the raw buffer addresses are unknown and the run stops; with any known start
+# value the slots are only renamed, which is why two-state runs from random starts let it through.
+kill_run=$(printf '%s\n' "${bench_runs[@]}" | grep -m1 '^+test=points ')
+if [ -z "$kill_run" ]; then
+  echo "MISSED: no +test=points run in design.json"
+  missed=1
+fi
+for mutant in 03_report_port_constant 108_ingest_first_slot; do
+  [ -n "$kill_run" ] || break
+  if copy=$(patched_copy "tests/mutants/$mutant.patch"); then
+    log=$(engine_run "$copy" "$mutant" "$kill_run")
+    if tail -n 20 "$log" | grep -q "^BENCH FAIL"; then
+      echo "ok: engine bench $kill_run on $mutant: FAIL as expected: $(grep -m1 '^BENCH FAIL' "$log" | cut -c1-200)"
+    else
+      echo "MISSED: engine bench $kill_run on $mutant: no BENCH FAIL (log $log)"
+      missed=1
+    fi
+  else
+    echo "MISSED: $mutant could not be applied"
+    missed=1
+  fi
+done
+
 if [ $missed -ne 0 ]; then
   echo "MUTANT TESTS: some expectation missed"
   exit 1
