@@ -136,3 +136,26 @@ eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-eq
 
 .PHONY: eco-trace-compare eco-trace-compare-netlist eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
     eco-checks
+
+# cells added, resized and moved against the base layout, as sign-off counts them
+eco-count:
+	$(PYTHON) scripts/eco_count.py $(B)/6_route.def $(ECO_B)/6_route.def --limit 400
+
+# the count must reject a limit below what the ECO added
+eco-count-selftest:
+	@if $(PYTHON) scripts/eco_count.py $(B)/6_route.def $(ECO_B)/6_route.def --limit 100; then \
+	    echo "eco-count-selftest FAIL: the count passed 100 as a limit"; exit 1; \
+	else echo "eco-count-selftest PASS: the count rejected a limit of 100"; fi
+
+eco-views:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) views
+
+eco-signoff-run: $(ECO_DESIGN)
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out build/signoff/csi_engine_eco -j $(SIGNOFF_JOBS)
+
+# the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
+SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
+    eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-trace-compare-netlist
+SIGNOFF_VERDICT_STEPS += eco-signoff-run
+
+.PHONY: eco-count eco-count-selftest eco-views eco-signoff-run

@@ -8,8 +8,8 @@ SIGNOFF_STEPS = flow views signoff-run clock-check scan-shift gate check-floorpl
 SIGNOFF_VERDICT_STEPS = signoff-run
 
 # An optional part lists its steps in SIGNOFF_STEPS_<part>, and they run only when the part is named in
-# SIGNOFF_WITH (make signoff SIGNOFF_WITH=eco). A named part without steps fails.
-SIGNOFF_WITH =
+# SIGNOFF_WITH, which names the ECO revision by default. A named part without steps fails.
+SIGNOFF_WITH = eco
 SIGNOFF_FLAGS =
 
 .PHONY: signoff signoff-run trace-compare-routed
