@@ -6,7 +6,11 @@ ECO_COPY = rtl tb tests model scripts design.json verify.mk
 
 .PHONY: eco-src
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null)
+# the copy is made again when the list or content of its sources changes, whatever their dates
+$(ECO_DIR)/stamps/src: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null),ECO_PATCHES)
+
+$(ECO_SRC)/.applied: $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	git ls-files -z $(ECO_COPY) | xargs -0 cp --parents -t $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
@@ -159,3 +163,9 @@ SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gds eco-design ec
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 
 .PHONY: eco-count eco-count-selftest eco-views eco-signoff-run
+
+# the ECO revision's bench under the sign-off command, as CI runs it
+eco-bench: $(ECO_DESIGN)
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --only lock,design,bench --out build/signoff_eco_bench
+
+.PHONY: eco-bench
