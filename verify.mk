@@ -54,6 +54,11 @@ trace-compare-selftest:
 mutant-tests:
 	SIM="$(SIM_RUN)" $(PIN) bash tests/mutants/run.sh $(V)/mutant_tests
 
+# an unbounded proof that mutant 20 leaves the quantizer unchanged, and two bad inputs that the method must reject
+# (the quantizer leaving DRAIN early, and mutant 3)
+mutant-proofs:
+	$(PIN) bash tests/mutants/proofs.sh $(V)/mutant_proofs
+
 pick-bound:
 	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace
 

@@ -195,10 +195,16 @@ Second reading
        the newer ones.
      - Ingest takes the report's settings together with its first
        accepted beat (commit eb38658), the same rule as finding 14.
-     - run commit covers commits back to back before each report, but no
-       run forces a commit into the cycles between a record opening and the
-       first beat, so the race itself is not exercised: listed as an open
-       weakness of the bench
+     - run commit, its second part (case ``commit_race``, after a core
+       reset): the commit reaches the active set in every core cycle from
+       two before a report's first accepted beat to two past its record
+       opening, one report per cycle, with the record opening eight cycles
+       after the first beat (all four entries held by one-beat reports
+       whose words wait on rpt_tready) and two cycles after it (an entry
+       free), 18 reports checked word for word against the model. Passes on
+       the frozen RTL; the ingest of feb942a, which took the settings at the
+       record opening, gives the newer set at every offset inside the window
+       and fails the run at the first of them
 
 Review of the joint coefficient budget
 --------------------------------------
