@@ -876,7 +876,8 @@ P6:
    * - P4
      - the budget left to the subset (budget minus N) reduced by the atoms
        that the pick adds (``nB`` or ``nP`` of the winning point, before the
-       pick); at the subset's first pick it starts from the record's budget
+       pick); in P2 of the subset's first pick, where every count is still
+       0, it is loaded from the record's budget
    * - P5
      - for every point and kind, the count after the pick (the count flop,
        plus 1 where the registered winner is this point and kind) against
@@ -950,8 +951,8 @@ New registers
    * - record entries (csi_record_queue)
      - 32
      - record queue's gated clock
-   * - budget left, first pick (csi_pursuit)
-     - 9
+   * - budget left (csi_pursuit)
+     - 8
      - pursuit's unit clock
    * - budget flags (csi_pursuit_point)
      - 8
@@ -959,7 +960,7 @@ New registers
 
 Each new flop is a scan flop on the leaf of the nearest existing flop behind
 the same clock gate, and is stitched into that flop's scan chain, just ahead
-of it, so that a chain never mixes clocks. The 81 flops and their logic are
+of it, so that a chain never mixes clocks. The 80 flops and their logic are
 counted by the ECO stage and by sign-off against the limit of 400 cells
 added, resized or moved.
 

@@ -59,18 +59,17 @@ diff -ru a/rtl/csi_pursuit.sv b/rtl/csi_pursuit.sv
    output logic [3:0]        store_rd_en,
    output logic [3:0][5:0]   store_rd_addr,
    input  logic [3:0][255:0] store_rd_data,
-@@ -72,6 +74,10 @@
+@@ -72,6 +74,9 @@
    logic [2:0]  basis_limit;
    logic [19:0] penalty;
    logic [21:0] penalty_triple;
 +  logic [7:0]  budget_left;
 +  logic [3:0]  atom_step;
-+  logic        first_pick;
 +  logic        counts_zero;
  
    logic [SCORE_WIDTH-1:0] score;
    logic [GAIN_WIDTH-1:0]  pick_gain;
-@@ -89,6 +95,8 @@
+@@ -89,6 +94,8 @@
    logic [POINTS-1:0][CANDIDATES-1:0]  selected_ports;
    logic [POINTS-1:0][BASES-1:0]       selected_bases;
    logic [POINTS-1:0]                  pick_win;
@@ -79,7 +78,7 @@ diff -ru a/rtl/csi_pursuit.sv b/rtl/csi_pursuit.sv
  
    // pick trace
    logic       pick_strobe;
-@@ -241,6 +249,33 @@
+@@ -241,6 +248,29 @@
      end
    end
  
@@ -99,11 +98,7 @@ diff -ru a/rtl/csi_pursuit.sv b/rtl/csi_pursuit.sv
 +  end
 +
 +  always_ff @(posedge unit_clk) begin
-+    first_pick <= counts_zero;
-+  end
-+
-+  always_ff @(posedge unit_clk) begin
-+    if (stage_p2 && first_pick) begin
++    if (stage_p2 && counts_zero) begin
 +      budget_left <= run_budget;
 +    end else if (stage_p4) begin
 +      budget_left <= budget_left - 8'(atom_step);
@@ -113,7 +108,7 @@ diff -ru a/rtl/csi_pursuit.sv b/rtl/csi_pursuit.sv
    // point groups
    for (genvar q = 0; q < POINTS; q++) begin : g_point
      csi_pursuit_point #(
-@@ -251,6 +286,7 @@
+@@ -251,6 +281,7 @@
        .scan_en(scan_en),
        .port_limit(port_limit),
        .basis_limit(basis_limit),
@@ -121,7 +116,7 @@ diff -ru a/rtl/csi_pursuit.sv b/rtl/csi_pursuit.sv
        .copy_write(copy_write && report_points[q]),
        .copy_index(copy_index),
        .subset_load(subset_load),
-@@ -260,7 +296,10 @@
+@@ -260,7 +291,10 @@
        .stage_p3(stage_p3),
        .stage_p4(stage_p4),
        .stage_p5(stage_p5),

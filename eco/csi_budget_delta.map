@@ -17,7 +17,6 @@ record_budget[15:8] register u_records.settings[1][{i+160}]$_DFFE_PP_
 record_budget[23:16] register u_records.settings[2][{i+152}]$_DFFE_PP_
 record_budget[31:24] register u_records.settings[3][{i+144}]$_DFFE_PP_
 budget_left[7:0] register u_pursuit.budget_left[{i}]$_DFFE_PP_
-first_pick register u_pursuit.first_pick$_DFF_P_
 port_budget_short[3:0] register u_pursuit.g_point[{i}].u_point.port_budget_short$_DFF_P_
 basis_budget_short[3:0] register u_pursuit.g_point[{i}].u_point.basis_budget_short$_DFF_P_
 

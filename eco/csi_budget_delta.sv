@@ -122,39 +122,54 @@ module csi_budget_delta (
   end
 
   // pursuit: budget left to the subset, taken from the report's record at its first pick
-  logic [7:0] run_budget;
-  logic [3:0] atom_step;
-  logic       counts_zero;
-  logic       first_pick;
+  // The flops give inverted outputs, so their values are taken at their own widths before any sum, where
+  // an inversion would be widened first.
+  logic [7:0]      run_budget;
+  logic [3:0]      atom_step;
+  logic            counts_zero;
+  logic [3:0]      won;
+  logic [3:0]      basis_word;
+  logic [3:0][3:0] port_count;
+  logic [3:0][2:0] basis_count;
 
   always_comb begin
+    won = ~won_n;
+    basis_word = ~basis_word_n;
+    port_count = ~port_count_n;
+    basis_count = ~basis_count_n;
     run_budget = record_budget[~report_seq_n];
     atom_step = '0;
     counts_zero = 1'b1;
     for (int q = 0; q < 4; q++) begin
-      if (~won_n[q]) begin
-        atom_step = atom_step | (basis_word_n[q] ? 4'(~basis_count_n[q]) : ~port_count_n[q]);
+      if (won[q]) begin
+        atom_step = atom_step | (basis_word[q] ? port_count[q] : {1'b0, basis_count[q]});
       end
-      counts_zero = counts_zero & (port_count_n[q] == 4'hf) & (basis_count_n[q] == 3'h7);
+      counts_zero = counts_zero & (port_count[q] == 4'd0) & (basis_count[q] == 3'd0);
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    first_pick <= counts_zero;
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (~stage_p2_n & first_pick) begin
+    if (~stage_p2_n & counts_zero) begin
       budget_left <= run_budget;
     end else if (~stage_p4_n) begin
-      budget_left <= budget_left - 8'(atom_step);
+      budget_left <= budget_left - {4'd0, atom_step};
+    end
+  end
+
+  logic [3:0][2:0] basis_count_after;
+  logic [3:0][3:0] port_count_after;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      basis_count_after[q] = basis_count[q] + {2'd0, won[q] & basis_word[q]};
+      port_count_after[q] = port_count[q] + {3'd0, won[q] & ~basis_word[q]};
     end
   end
 
   always_ff @(posedge pursuit_clk) begin
     for (int q = 0; q < 4; q++) begin
-      port_budget_short[q] <= 8'(3'(~basis_count_n[q]) + 3'(~won_n[q] & ~basis_word_n[q])) > budget_left;
-      basis_budget_short[q] <= 8'(4'(~port_count_n[q]) + 4'(~won_n[q] & basis_word_n[q])) > budget_left;
+      port_budget_short[q] <= {5'd0, basis_count_after[q]} > budget_left;
+      basis_budget_short[q] <= {4'd0, port_count_after[q]} > budget_left;
     end
   end
 

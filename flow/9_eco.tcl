@@ -210,14 +210,14 @@ foreach name $new_names {
     if {![dict exists $placed_new $name]} { error "new cell $name connects to nothing placed" }
 }
 
-# spare gates first: a new gate with few loads takes the place of an unused spare of its function nearby
+# spare gates first: a new gate with few loads takes the place of an unused spare of its function within 40 um
 # A spare has the weakest drive, so gates that drive more than two pins are left to the new cells, which
 # repair can size.
 set spares {}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_\w+_gate\d+$} [$inst getName]]} { lappend spares $inst }
 }
-set reach [expr {round(20.0 * $dbu)}]
+set reach [expr {round(40.0 * $dbu)}]
 set spares_used 0
 foreach cell $new_cells {
     set name [lindex $cell 0]
@@ -354,6 +354,31 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The patch is mapped for area with the weakest cells, so a gate with three or more loads, and a new
+# register with two or more, is given the next stronger drive of its function before repair, which would
+# otherwise buffer its net.
+set upsized 0
+foreach name [dict keys $placed_new] {
+    set inst [find_inst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*?)x(\d+)(_ASAP7_75t_\w+)$} $master -> function drive flavor]} continue
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+    }
+    if {$loads < ([string match SDFH* $master] ? 2 : 3)} continue
+    foreach stronger {2 3 4 6} {
+        if {$stronger <= $drive} continue
+        set twin [[ord::get_db] findMaster ${function}x${stronger}$flavor]
+        if {$twin ne "NULL" && $twin ne ""} {
+            $inst swapMaster $twin
+            incr upsized
+            break
+        }
+    }
+}
+puts "patch cells given a stronger drive $upsized"
+
 # repair on global routes, where only the patch's cells and the nets on their pins may change
 # The base's nets keep their extracted timing at sign-off, so repair must not act on the estimates here.
 set new_cells_now [lmap name [dict keys $placed_new] {get_cells $name}]
@@ -370,7 +395,8 @@ unset_dont_touch $new_cells_now
 unset_dont_touch [lmap name [dict keys $patch_nets] {get_nets $name}]
 # cells are sized before any buffer is added, since every added cell counts against the ECO's limit
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size swap vt_swap}
-repair_design -slew_margin $::env(SLEW_MARGIN)
+# Slew is repaired to the limits themselves, without the flow's margin, because every buffer counts.
+repair_design -slew_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size swap vt_swap}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
 unset_dont_touch [get_cells *]
