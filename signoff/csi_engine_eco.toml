@@ -15,8 +15,8 @@ gds = "$build/final/csi_engine.gds"
 start = "$base/final/csi_engine.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.staged*", "u_settings_sync.commit_data*", "u_settings_sync.active*", "u_ingest.captured*",
-          "u_records.settings*", "u_pursuit.budget_left*", "u_pursuit.first_pick*", "u_pursuit.g_point*.u_point.*_budget_short*"]
-reason = "the 81 registers of the budget are new sinks on existing leaves of their units' clocks; no clock cell is added or moved"
+          "u_records.settings*", "u_pursuit.budget_left*", "u_pursuit.g_point*.u_point.*_budget_short*"]
+reason = "the 80 registers of the budget are new sinks on existing leaves of their units' clocks; no clock cell is added or moved"
 
 [[goal]]
 figure = "eco_cells"
