@@ -25,3 +25,6 @@ EQUIV_RUN = tools/equiv.sh
 
 # the ECO's changes to existing registers, mapped alone
 ECO_DELTA_RUN = $(SYNTH_TOOL) tools/eco_delta.tcl
+
+# a netlist against another, for the ECO layout against the resynthesized patched RTL
+EQUIV_NETLISTS_RUN = tools/equiv_netlists.sh
