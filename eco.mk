@@ -69,7 +69,8 @@ eco-layout: $(ECO_B)/6_route.odb
 
 .PHONY: eco-layout
 
-# equivalence of the ECO layout with the patched RTL
+# equivalence of the ECO layout with the patched RTL's own synthesis, which the synthesis proves against
+# that RTL; the layout is the base's netlist with the patch, so the synthesis stages give it no hints
 ECO_CHECKS = build/checks/eco
 
 eco-equiv:
@@ -77,8 +78,7 @@ eco-equiv:
 	mkdir -p $(ECO_CHECKS)/equiv
 	ROUTED_DB=$(ECO_B)/6_route.odb NETLIST=$(ECO_CHECKS)/equiv/routed.v $(PIN) $(PNR_RUN) scripts/write_netlist.tcl \
 	    > $(ECO_CHECKS)/equiv/routed.log 2>&1 || { tail -20 $(ECO_CHECKS)/equiv/routed.log; exit 1; }
-	RTL_FILES="$(ECO_RTL_FILES)" $(PIN) $(EQUIV_RUN) $(ECO_CHECKS)/equiv/routed $(ECO_CHECKS)/equiv/routed.v \
-	    $(ECO_REF)/synth/stages
+	$(PIN) $(EQUIV_NETLISTS_RUN) $(ECO_CHECKS)/equiv/synth $(ECO_REF)/synth/csi_engine.v $(ECO_CHECKS)/equiv/routed.v
 
 .PHONY: eco-equiv
 
