@@ -968,18 +968,28 @@ ECO implementation
 ~~~~~~~~~~~~~~~~~~
 
 The base revision's RTL, scripts and database stay as they are. The ECO is
-a stage on the routed base database:
+a stage on the routed base database (``make eco-layout``):
 
-#. The patched RTL is synthesized as a reference for equivalence.
-#. The new logic is written as a gate-level patch: new flops and their
-   logic, with inputs taken from existing registers of the base netlist by
-   name, and an AND-OR gate in front of each changed flop's D pin.
-#. Spare gates of the base layout are used where their type fits, and the
-   other new cells are placed near the logic that they connect to, with
-   every existing cell locked.
-#. New flops are connected to the leaf net of the nearest existing flop of
-   the same gated clock and stitched into the nearest chain.
-#. Only the nets whose pins changed are rerouted.
+#. The patched RTL is synthesized as the base RTL is. Its netlist is the
+   reference for equivalence and names the new registers.
+#. The patch logic (``eco/csi_budget_delta.sv``) holds the 80 new
+   registers under those names and the logic that changes existing next
+   states and clock enables. Its inputs are the inverted outputs of
+   existing registers, taken by name through ``eco/csi_budget_delta.map``.
+   It is mapped for area on RVT cells.
+#. Each eligibility flop's mask goes into the input of its last gate that
+   alone forces the gate's output low, choosing the input with the most
+   slack, so that the late input keeps its path. A gate without such an
+   input gets an AND gate ahead of the flop.
+#. A spare gate of the base layout takes the place of a new gate of its
+   function within 40 um that drives at most two pins. The other new cells
+   are placed at the mean of the cells that they connect to and legalized
+   with every existing cell locked.
+#. New registers join the leaf of the nearest existing register behind the
+   same clock gate and its scan chain.
+#. Only the patch's cells and the nets on their pins may change in repair:
+   cells are sized first, and buffers are added only for slew and hold.
+   Only the nets whose pins changed are routed again.
 
 Sign-off of the ECO revision has its own configuration with the same
 limits, a frozen comparison against the base routed database (pins, pin
