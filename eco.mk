@@ -154,8 +154,13 @@ eco-count-selftest:
 eco-views:
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) views
 
+# The ECO revision's figures were first recorded by this run, since the record check needs a row of its
+# own; set ECO_SIGNOFF_RECORD empty once runs/signoff.csv holds them.
+ECO_SIGNOFF_RECORD = --record
+
 eco-signoff-run: $(ECO_DESIGN)
-	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out build/signoff/csi_engine_eco -j $(SIGNOFF_JOBS)
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out build/signoff/csi_engine_eco -j $(SIGNOFF_JOBS) \
+	    $(ECO_SIGNOFF_RECORD)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
 SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
