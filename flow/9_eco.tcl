@@ -50,7 +50,19 @@ proc resolve {reference} {
             return $net
         }
         q:* { return [pin_net $value QN] }
-        port:* { return [port_net $value] }
+        port:* {
+            # an input port reaches logic only through its input buffer, as sign-off requires
+            set net [port_net $value]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
+                    }
+                }
+            }
+            return $net
+        }
         net:* {
             set net [$block findNet $value]
             if {$net eq "NULL" || $net eq ""} { error "no net $value" }
@@ -259,7 +271,9 @@ foreach cell $new_cells {
 puts "spare gates used $spares_used"
 set spare_names_left [lmap spare $spares {$spare getName}]
 
-# clock: each new register on the leaf of the nearest register behind the same gate
+# clock: each new register on the leaf of the nearest register behind the same gate, at most two new
+# registers a leaf, since eight on one leaf took its clock slew past the limit
+set leaf_new {}
 set domains [scan_flop_clocks {clk_core clk_ctrl}]
 foreach flop $new_flops {
     lassign $flop name master data clock
@@ -277,6 +291,8 @@ foreach flop $new_flops {
     dict for {other found} $domains {
         if {[lindex $found 1] ne $gate} continue
         if {$root ne "" && [lindex $found 0] ne $root} continue
+        set leaf [[pin_net $other CLK] getName]
+        if {[dict exists $leaf_new $leaf] && [dict get $leaf_new $leaf] >= 2} continue
         lassign [[find_inst $other] getLocation] ox oy
         set distance [expr {abs($ox - $x) + abs($oy - $y)}]
         if {$distance < $best_distance} {
@@ -285,13 +301,15 @@ foreach flop $new_flops {
         }
     }
     if {$best eq ""} { error "no register behind $clock for $name" }
+    dict incr leaf_new [[pin_net $best CLK] getName]
     [$inst findITerm CLK] connect [pin_net $best CLK]
     [$inst findITerm SE] connect [pin_net $best SE]
     dict set flop_clock $name [lindex [dict get $domains $best] 0]
     dict set flop_neighbour $name $best
 }
 
-# scan: each new register goes into its neighbour's chain, just ahead of it
+# scan: each new register goes into the chain of its clock neighbour, just ahead of it, so that its scan
+# hop is as short as its clock leaf; chains that take several new registers grow by as many flops
 set chains {}
 set file [open $base/scan/chains.tsv]
 foreach line [split [string trim [read $file]] \n] {
@@ -398,6 +416,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size swap vt_
 # Slew is repaired to the limits themselves, without the flow's margin, because every buffer counts.
 repair_design -slew_margin 0
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size swap vt_swap}
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
@@ -422,6 +441,69 @@ write_stage 6_route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
+
+# Where a new register is still late on the extracted wires, the patch's cells in its fan-in are sized
+# again on those wires; the estimates of global routing read these paths tens of ps too late, and repair
+# with buffers on them added 30 to 50 cells.
+read_spef $build/6_route.spef
+set late_cone {}
+foreach name [dict keys $placed_new] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[get_property [get_pins $name/D] slack_max] >= 0} continue
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net getSigType] ne "SIGNAL"} continue
+            if {[dict exists $late_cone [$net getName]]} continue
+            dict set late_cone [$net getName] 1
+            foreach driver [$net getITerms] {
+                set from [$driver getInst]
+                if {[$driver isOutputSignal] && [dict exists $placed_new [$from getName]] && \
+                    ![string match SDFH* [[$from getMaster] getName]]} { lappend queue $from }
+            }
+        }
+    }
+}
+puts "nets of late new registers' fan-in [dict size $late_cone]"
+if {[dict size $late_cone]} {
+    remove_fillers
+    global_route -start_incremental
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [lmap name [dict keys $placed_new] {get_cells $name}]
+    unset_dont_touch [lmap name [dict keys $late_cone] {get_nets $name}]
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size swap vt_swap}
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    foreach name $spare_names_left { set_dont_touch [get_cells $name] }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed_new [$inst getName]] && \
+            ![string match rebuffer* [$inst getName]] && ![string match split* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    detailed_route -output_drc $build/reports/9_eco_late.drc -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+    filler_placement [env_list FILL_CELLS]
+    global_connect
+    check_placement -verbose
+    check_antennas
+    write_scan_flops $build/scan/flops.tsv {clk_core clk_ctrl}
+    write_stage 6_route
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/6_route.spef
+    read_spef $build/6_route.spef
+}
 mission_mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

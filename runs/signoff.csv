@@ -13,3 +13,18 @@ csi_engine,setup_slack_ns,0.036069
 csi_engine,synth_cells,118594
 csi_engine,timed_endpoints,147200
 csi_engine,wire_length_um,1.09565e+06
+csi_engine_eco,bench_report_cycles,2264
+csi_engine_eco,cell_area_um2,23287.4
+csi_engine_eco,core_area_um2,73912.4
+csi_engine_eco,die_area_um2,76422.5
+csi_engine_eco,eco_cells,398
+csi_engine_eco,excepted_endpoints,928
+csi_engine_eco,exceptions,12
+csi_engine_eco,hold_slack_ns,0.005603
+csi_engine_eco,max_delays_ns,0.892857
+csi_engine_eco,period_ns,0.892857
+csi_engine_eco,power_mw,187.071
+csi_engine_eco,setup_slack_ns,0.036069
+csi_engine_eco,synth_cells,119659
+csi_engine_eco,timed_endpoints,147522
+csi_engine_eco,wire_length_um,1.10869e+06

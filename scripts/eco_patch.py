@@ -267,7 +267,10 @@ def main():
     base_ids = structure.net_ids(base, base_ports, base_driver, list(base_driver))
     table = {}
     for net, number in base_ids.items():
-        inst = base_driver.get(net, ("", ""))[0]
+        # a port is reached through its input buffer, never on its own net
+        if net not in base_driver:
+            continue
+        inst = base_driver[net][0]
         if inst.startswith("spare_") or net.startswith("spare_"):
             continue
         buffered = function(base[inst][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4") if inst else False
