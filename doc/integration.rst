@@ -5,6 +5,54 @@ The CSI engine is delivered as one hard block (``csi_engine``) for the modem
 top. Its ports and registers are in :doc:`interface`, its floorplan in
 :doc:`spec`.
 
+Revisions
+---------
+
+Two revisions ship, with the same ports, pins, outline, macros and clock
+tree. The ECO revision adds the joint coefficient budget: the BUDGET
+register (``0x0012``, reset 0xFF, part of the staged settings) and the
+masking that it applies in pursuit (:doc:`spec`, Joint coefficient budget).
+With BUDGET at its reset value both revisions give the same reports, cycle
+for cycle. A driver tells them apart by reading BUDGET after a control
+reset: 0xFF in the ECO revision, 0 in the base revision.
+
+The ECO revision is built from the base's routed layout by ``make
+eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
+eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
+as the base's. Its 80 new registers sit on existing leaves of their units'
+clocks, so its clock insertion delay differs slightly from the base's. Its
+views of run R7 (the ECO layout of 398 cells, which is not signed off) carry
+these clock tree paths at a 20 ps edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core min
+     - clk_core max
+     - clk_ctrl min
+     - clk_ctrl max
+   * - SS
+     - 314.9 ps
+     - 378.0 ps
+     - 234.0 ps
+     - 267.9 ps
+   * - TT
+     - 238.3 ps
+     - 286.4 ps
+     - 179.5 ps
+     - 203.1 ps
+   * - FF
+     - 193.6 ps
+     - 235.5 ps
+     - 147.7 ps
+     - 166.2 ps
+
+Its worst hold slack in R7's sign-off was +5.6 ps at FF, the same path as
+the base's, so the hold margin below holds for both revisions. The ECO
+layout has since been mended (``runs/R7.rst``), and its views will be
+written again with its sign-off.
+
 Views
 -----
 
