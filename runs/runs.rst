@@ -59,6 +59,33 @@ Runs
      - 56 congested edges with free tracks
      - 0
      - 23,221 (sign-off)
+   * - R6, ECO
+     - eb38658 and eco/, ECO stage under development
+     - ECO stage, five attempts on R5's database
+     - +26.7 (stage's extraction, attempt 4)
+     - 0
+     - +6.5 (stage)
+     - incremental, 0
+     - 0
+     - 386 to 597 cells added (see record)
+   * - R7, base
+     - eb38658, 1cb7b58 (clean checkout)
+     - make signoff, signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - as R5
+     - 0
+     - 23,221 (sign-off)
+   * - R7, ECO
+     - eb38658 and eco/, 2ed3955
+     - make signoff, whole sign-off, not signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,287 (sign-off), 398 cells added
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -68,3 +95,7 @@ with the modem's feed points (``R3.rst``). R4 passed IR with wider M6 and M7
 straps, and failed DRC on the M7 width and the RTL comparison
 (``R4.rst``). R5, with M7 at half the pitch instead, is signed off:
 SIGNOFF PASS with 29 checks passed (``R5.rst``).
+R6 built the ECO stage; equivalence caught a logic error in its fourth
+attempt (``R6.rst``). R7 is ``make signoff`` from a clean checkout: the base
+revision passed again, and the ECO revision passed 24 checks and failed
+coverage, mutants, rtl, clocks and electrical (``R7.rst``).
