@@ -107,7 +107,9 @@ eco-gds: $(ECO_B)/final/csi_engine.gds
 .PHONY: eco-gds
 
 # the project's own checks on the ECO revision: the RTL in the patched copy, the layout in its own folder
+# The budget_bind run took more than the default half hour on the routed netlist in run R7.
 ECO_TRACE = $(abspath $(ECO_DIR)/trace)
+ECO_NETLIST_TIMEOUT = 5400
 
 eco-trace-compare: $(ECO_SRC)/.applied
 	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(ECO_TRACE) \
@@ -119,7 +121,7 @@ eco-trace-compare-netlist: $(ECO_SRC)/.applied
 	ROUTED_DB=$(ECO_B)/6_route.odb NETLIST=$(abspath $(ECO_CHECKS))/routed.v $(PIN) $(PNR_RUN) scripts/write_netlist.tcl \
 	    > $(ECO_CHECKS)/routed.log 2>&1 || { tail -20 $(ECO_CHECKS)/routed.log; exit 1; }
 	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(ECO_TRACE) \
-	    --netlist $(abspath $(ECO_CHECKS))/routed.v --jobs $(TRACE_JOBS)
+	    --netlist $(abspath $(ECO_CHECKS))/routed.v --jobs $(TRACE_JOBS) --timeout $(ECO_NETLIST_TIMEOUT)
 
 eco-xcheck: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify

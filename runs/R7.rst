@@ -57,8 +57,8 @@ Wall time of each part
      - 24
      - FAIL (chain lengths)
    * - eco-trace-compare-netlist
-     - still running when this record was written
-     - not judged here
+     - 2,003
+     - FAIL: budget_bind timed out after 1,800 s; 16 of 18 runs passed
 
 The base revision
 -----------------
@@ -131,8 +131,14 @@ The ECO layout with the first three fixes (commit a1489f9) counts 396 cells
 without a miss; sizing on extracted wires did not mend it, and buffers cost
 30 to 50 cells. It has not been signed off: that is the next run.
 
+On the ECO's routed netlist the cycle-exact comparison passed 16 of its 18
+runs, and the longest budget run (budget_bind, ten cases) hit the
+comparison's half-hour limit of a simulation, which counts as a failure.
+The limit for the ECO netlist is now an hour and a half
+(``ECO_NETLIST_TIMEOUT``). The driver ended ``MAKE SIGNOFF FAIL: 3 of 27
+steps failed (eco:eco-signoff-run, eco:eco-check-floorplan,
+eco:eco-trace-compare-netlist)``.
+
 Not run on the ECO revision: ``--release``, and the views of the mended
-layout. The cycle-exact comparison of the ECO's routed netlist had not
-finished in R7 when this record was written; on attempt 5 the budget runs
-and the workload passed on the routed netlist (run by hand, two runs).
+layout.
 
