@@ -701,7 +701,7 @@ def case_eco_workload(rng, candidates):
     return case
 
 
-SEQUENCE_BUDGETS = [40, 12, 40, 12, 0, 255, 0, 255, 1, 128]
+SEQUENCE_BUDGETS = [40, 12, 40, 12, 0, 255, 0, 255, 1, 128, 64]
 
 
 def case_sequence(rng, candidates):
