@@ -52,7 +52,10 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
 
 # the ECO stage on the routed base layout
 ECO_B = $(ECO_DIR)/csi_engine
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT FILL_CELLS
+# cells that the ECO may add, resize or move, the goal of signoff/csi_engine_eco.toml
+ECO_CELL_LIMIT = 400
+export ECO_CELL_LIMIT
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT FILL_CELLS ECO_CELL_LIMIT
 
 $(ECO_DIR)/stamps/layout: $(ECO_DIR)/patch.tcl $(B)/6_route.odb FORCE
 	$(call stamp,$(ECO_DIR)/patch.tcl $(B)/6_route.odb $(B)/scan/chains.tsv flow/9_eco.tcl flow/common.tcl flow/scan.tcl,$(ROUTE_SETTINGS))
@@ -123,6 +126,11 @@ eco-trace-compare-netlist: $(ECO_SRC)/.applied
 	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(ECO_TRACE) \
 	    --netlist $(abspath $(ECO_CHECKS))/routed.v --jobs $(TRACE_JOBS) --timeout $(ECO_NETLIST_TIMEOUT)
 
+# the six-cycle pick bound over every run of the ECO revision, budget runs included
+eco-pick-bound: $(ECO_SRC)/.applied
+	cd $(ECO_SRC) && SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py bound --build $(ECO_TRACE)_bound \
+	    --jobs $(TRACE_JOBS)
+
 eco-xcheck: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify
 
@@ -138,14 +146,14 @@ eco-check-floorplan:
 	    --chains $(ECO_B)/scan/chains.tsv
 
 eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare \
-    eco-trace-compare-netlist
+    eco-pick-bound eco-trace-compare-netlist
 
-.PHONY: eco-trace-compare eco-trace-compare-netlist eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
+.PHONY: eco-trace-compare eco-trace-compare-netlist eco-pick-bound eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
     eco-checks
 
 # cells added, resized and moved against the base layout, as sign-off counts them
 eco-count:
-	$(PYTHON) scripts/eco_count.py $(B)/6_route.def $(ECO_B)/6_route.def --limit 400
+	$(PYTHON) scripts/eco_count.py $(B)/6_route.def $(ECO_B)/6_route.def --limit $(ECO_CELL_LIMIT)
 
 # the count must reject a limit below what the ECO added
 eco-count-selftest:
@@ -156,9 +164,9 @@ eco-count-selftest:
 eco-views:
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) views
 
-# The ECO revision's figures were first recorded by this run, since the record check needs a row of its
-# own; set ECO_SIGNOFF_RECORD empty once runs/signoff.csv holds them.
-ECO_SIGNOFF_RECORD = --record
+# The ECO revision's figures were first recorded by run R7 (--record), since the record check needs a row
+# of its own; runs/signoff.csv now holds them, and a run compares with that row.
+ECO_SIGNOFF_RECORD =
 
 eco-signoff-run: $(ECO_DESIGN)
 	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out build/signoff/csi_engine_eco -j $(SIGNOFF_JOBS) \
@@ -166,7 +174,7 @@ eco-signoff-run: $(ECO_DESIGN)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
 SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
-    eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-trace-compare-netlist
+    eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 
 .PHONY: eco-count eco-count-selftest eco-views eco-signoff-run

@@ -10,6 +10,30 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 file mkdir $build/reports $build/scan
 
+# The base's logic cells with their masters and places, so that the stage counts its cells as sign-off
+# does: each cell added, resized or moved counts once a change.
+set base_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+    dict set base_cells [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
+}
+proc eco_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+        if {![dict exists $::base_cells [$inst getName]]} {
+            incr count
+            continue
+        }
+        lassign [dict get $::base_cells [$inst getName]] base_master base_location base_orient
+        if {$master ne $base_master} { incr count }
+        if {[$inst getLocation] ne $base_location || [$inst getOrient] ne $base_orient} { incr count }
+    }
+    return $count
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
@@ -442,10 +466,48 @@ write_stage 6_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
 
+read_spef $build/6_route.spef
+puts "eco cells after routing [eco_cell_count]"
+
+# A new register that is late on the extracted wires first gets faster base cells at the start of its
+# path: the base's flop and gate there drive the loads that the patch added to their nets (a slew of
+# 250 ps at the flop of cand_word[4] with 13 loads). From the path's start, each base cell takes the SLVT
+# twin of its footprint, which has the same pins and wires and so needs no routing; each counts as one
+# resized cell, and the stage stops at the ECO's cell limit.
+set limit $::env(ECO_CELL_LIMIT)
+set base_swaps 0
+foreach name [lsort [dict keys $placed_new]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    while {[get_property [get_pins $name/D] slack_max] < 0} {
+        set path [lindex [find_timing_paths -to [get_pins $name/D] -path_delay max] 0]
+        set candidate ""
+        foreach point [get_property $path points] {
+            set cell [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            if {[dict exists $placed_new [$cell getName]]} continue
+            set master [[$cell getMaster] getName]
+            if {![regsub {_(R|L)$} $master _SL twin_name]} continue
+            set twin [[ord::get_db] findMaster $twin_name]
+            if {$twin eq "NULL" || $twin eq "" || [$twin getWidth] != [[$cell getMaster] getWidth]} continue
+            set candidate $cell
+            break
+        }
+        if {$candidate eq ""} break
+        if {[eco_cell_count] + 1 > $limit} {
+            puts "cell limit reached before [$candidate getName] could be made faster"
+            break
+        }
+        puts "base cell [$candidate getName] [[$candidate getMaster] getName] -> $twin_name on the path to $name"
+        $candidate swapMaster $twin
+        incr base_swaps
+    }
+}
+puts "base cells made faster $base_swaps"
+if {$base_swaps} { write_stage 6_route }
+
 # Where a new register is still late on the extracted wires, the patch's cells in its fan-in are sized
 # again on those wires; the estimates of global routing read these paths tens of ps too late, and repair
 # with buffers on them added 30 to 50 cells.
-read_spef $build/6_route.spef
 set late_cone {}
 foreach name [dict keys $placed_new] {
     set inst [$block findInst $name]
@@ -504,6 +566,7 @@ if {[dict size $late_cone]} {
     write_spef $build/6_route.spef
     read_spef $build/6_route.spef
 }
+puts "eco cells [eco_cell_count] (limit $limit)"
 mission_mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
