@@ -6,7 +6,7 @@ TRACE_JOBS = 1
 .PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound \
     trace-compare-selftest pick-bound-selftest mutant-tests mutant-proofs
 
-# model self-tests, and the committed cases against the model
+# model self-tests, and the committed cases of both revisions against the model
 model-test:
 	$(PYTHON) -m pytest -q model
 
@@ -14,6 +14,9 @@ cases-check:
 	rm -rf $(V)/cases && mkdir -p $(V)
 	$(PYTHON) model/gen_cases.py --out $(V)/cases > $(V)/cases.log 2>&1
 	diff -r -q $(V)/cases tests/cases
+	rm -rf $(V)/cases_eco
+	$(PYTHON) model/gen_cases.py --revision eco --out $(V)/cases_eco > $(V)/cases_eco.log 2>&1
+	diff -r -q $(V)/cases_eco tests/cases_eco
 
 # the testbench on the RTL, under sign-off's own bench check
 bench:
