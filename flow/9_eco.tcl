@@ -75,17 +75,18 @@ proc resolve {reference} {
         }
         q:* { return [pin_net $value QN] }
         port:* {
-            # an input port reaches logic only through its input buffer, as sign-off requires
+            # an input port reaches logic only through its input buffer, as sign-off requires; hold repair
+            # may have made that buffer a hold buffer (HB*), as at rst_core_n
             set net [port_net $value]
             foreach iterm [$net getITerms] {
                 set load [$iterm getInst]
-                if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
                     foreach out [$load getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { return [$out getNet] }
                     }
                 }
             }
-            return $net
+            error "port $value has no input buffer for the patch to take"
         }
         net:* {
             set net [$block findNet $value]
