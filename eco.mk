@@ -107,7 +107,16 @@ $(ECO_B)/final/csi_engine.gds: $(ECO_B)/6_route.odb flow/7_gds.py
 
 eco-gds: $(ECO_B)/final/csi_engine.gds
 
-.PHONY: eco-gds
+# where the ECO's cells went: added, resized and moved cells marked on the routed ECO layout
+doc/eco_cells.png: $(ECO_B)/final/csi_engine.gds flow/eco_picture.py flow/flowlib.py
+	env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd base_def=$(B)/6_route.def \
+	    -rd eco_def=$(ECO_B)/6_route.def -rd out=$@ -rd picture_width=900 > $(ECO_B)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_B)/logs/eco_picture.log; exit 1; }
+	tail -1 $(ECO_B)/logs/eco_picture.log
+
+eco-picture: doc/eco_cells.png
+
+.PHONY: eco-gds eco-picture
 
 # the project's own checks on the ECO revision: the RTL in the patched copy, the layout in its own folder
 # The budget_bind run took more than the default half hour on the routed netlist in run R7.
