@@ -54,8 +54,11 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/stamps/patch
 ECO_B = $(ECO_DIR)/csi_engine
 # cells that the ECO may add, resize or move, the goal of signoff/csi_engine_eco.toml
 ECO_CELL_LIMIT = 400
-export ECO_CELL_LIMIT
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT FILL_CELLS ECO_CELL_LIMIT
+# distance in um within which a new register is placed from the register whose clock leaf it joins
+ECO_CLOCK_REACH = 10
+export ECO_CELL_LIMIT ECO_CLOCK_REACH
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUSTMENT FILL_CELLS ECO_CELL_LIMIT \
+    ECO_CLOCK_REACH
 
 $(ECO_DIR)/stamps/layout: $(ECO_DIR)/patch.tcl $(B)/6_route.odb FORCE
 	$(call stamp,$(ECO_DIR)/patch.tcl $(B)/6_route.odb $(B)/scan/chains.tsv flow/9_eco.tcl flow/common.tcl flow/scan.tcl,$(ROUTE_SETTINGS))
@@ -97,6 +100,15 @@ $(ECO_DESIGN): $(ECO_SRC)/.applied scripts/eco_design.py
 eco-design: $(ECO_DESIGN)
 
 .PHONY: eco-design
+
+# worst clock slew at SS on each leaf of a routed layout, to read the room that its leaves leave
+eco-leaf-slews:
+	ECO_BASE=$(LEAF_LAYOUT) LEAF_SLEWS=$(ECO_DIR)/leaf_slews_$(notdir $(LEAF_LAYOUT)).tsv BUILD_DIR=$(ECO_DIR) $(PIN) \
+	    $(PNR_RUN) flow/leaf_slew.tcl > $(ECO_DIR)/leaf_slews.log 2>&1 || { tail -20 $(ECO_DIR)/leaf_slews.log; exit 1; }
+	sort -t'	' -k3 -g -r $(ECO_DIR)/leaf_slews_$(notdir $(LEAF_LAYOUT)).tsv | head -5
+LEAF_LAYOUT = $(B)
+
+.PHONY: eco-leaf-slews
 
 # the ECO layout's GDS
 $(ECO_B)/final/csi_engine.gds: $(ECO_B)/6_route.odb flow/7_gds.py

@@ -299,6 +299,7 @@ set spare_names_left [lmap spare $spares {$spare getName}]
 # clock: each new register on the leaf of the nearest register behind the same gate, at most two new
 # registers a leaf, since eight on one leaf took its clock slew past the limit
 set leaf_new {}
+set moved_to_leaf 0
 set domains [scan_flop_clocks {clk_core clk_ctrl}]
 foreach flop $new_flops {
     lassign $flop name master data clock
@@ -327,11 +328,23 @@ foreach flop $new_flops {
     }
     if {$best eq ""} { error "no register behind $clock for $name" }
     dict incr leaf_new [[pin_net $best CLK] getName]
+    # A new register placed far from its neighbour hangs a long clock wire on the leaf: active[174], 86 um
+    # away, took its leaf's slew at SS from 44 to 77 ps. It moves towards its neighbour, to within reach.
+    lassign [[find_inst $best] getLocation] bx by
+    set clock_reach [expr {round($::env(ECO_CLOCK_REACH) * $dbu)}]
+    set distance [expr {abs($x - $bx) + abs($y - $by)}]
+    if {$distance > $clock_reach} {
+        set share [expr {double($clock_reach) / $distance}]
+        $inst setLocation [expr {round($bx + ($x - $bx) * $share)}] [expr {round($by + ($y - $by) * $share)}]
+        incr moved_to_leaf
+    }
     [$inst findITerm CLK] connect [pin_net $best CLK]
     [$inst findITerm SE] connect [pin_net $best SE]
     dict set flop_clock $name [lindex [dict get $domains $best] 0]
     dict set flop_neighbour $name $best
 }
+
+puts "new registers moved towards their clock neighbour $moved_to_leaf"
 
 # scan: each new register goes into the chain of its clock neighbour, just ahead of it, so that its scan
 # hop is as short as its clock leaf; chains that take several new registers grow by as many flops
