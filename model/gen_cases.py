@@ -688,6 +688,20 @@ def case_zero_one(rng, candidates):
     return {"settings": settings_list, "beats": stream(rng, settings_list)}
 
 
+def case_upper(rng, candidates):
+    # Budgets of 64 to 67 with point 2 and others enabled. After a subset's first pick, which adds no atom,
+    # the budget left is the budget itself, and bit 6 of it decides the flags of the second pick. With two
+    # ports and one basis a point, a port masked there changes the order of a point's picks, and so the
+    # gains and the report.
+    settings_list = []
+    for budget, point_enable, rank in [(67, 0b0110, 2), (66, 0b0101, 2), (66, 0b1100, 1), (67, 0b0101, 1),
+                                       (66, 0b0110, 2), (67, 0b1100, 2), (67, 0b0110, 1), (66, 0b1100, 2),
+                                       (67, 0b0101, 2), (66, 0b0110, 1), (64, 0b0111, 2), (65, 0b1110, 1)]:
+        settings_list.append(settings(point_enable=point_enable, rank=rank, port_limit=2, basis_limit=1,
+                                      scale_shift=4, penalty=3000, weight=weights(rng, rank), budget=budget))
+    return {"settings": settings_list, "beats": stream(rng, settings_list)}
+
+
 def case_full(rng, candidates):
     case = build("commit", candidates)
     case["settings"] = [dict(active, budget=model.BUDGET_RESET) for active in case["settings"]]
@@ -727,6 +741,7 @@ ECO_CASES = {
     "late_basis": case_late_basis,
     "late_two": case_late_two,
     "zero_one": case_zero_one,
+    "upper": case_upper,
     "full": case_full,
     "workload": case_eco_workload,
     "sequence": case_sequence,
