@@ -741,10 +741,10 @@ ECO_CASES = {
     "late_basis": case_late_basis,
     "late_two": case_late_two,
     "zero_one": case_zero_one,
-    "upper": case_upper,
     "full": case_full,
     "workload": case_eco_workload,
     "sequence": case_sequence,
+    "upper": case_upper,
 }
 
 REVISION_CASES = {"base": CASES, "eco": ECO_CASES}
