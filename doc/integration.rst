@@ -21,8 +21,9 @@ eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
 eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
-views of run R7 (the ECO layout of 398 cells, which is not signed off) carry
-these clock tree paths at a 20 ps edge at the pin:
+views of run R9 (the ECO layout of 400 cells, commit 6018d43, ``make
+eco-views``) carry these clock tree paths at a 20 ps edge at the pin, the
+same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -34,24 +35,31 @@ these clock tree paths at a 20 ps edge at the pin:
      - clk_ctrl max
    * - SS
      - 314.9 ps
-     - 378.0 ps
-     - 234.0 ps
-     - 267.9 ps
+     - 374.1 ps
+     - 233.9 ps
+     - 259.8 ps
    * - TT
      - 238.3 ps
-     - 286.4 ps
+     - 278.8 ps
      - 179.5 ps
-     - 203.1 ps
+     - 196.8 ps
    * - FF
      - 193.6 ps
-     - 235.5 ps
+     - 225.7 ps
      - 147.7 ps
-     - 166.2 ps
+     - 160.8 ps
 
-Its worst hold slack in R7's sign-off was +5.6 ps at FF, the same path as
-the base's, so the hold margin below holds for both revisions. The ECO
-layout has since been mended (``runs/R7.rst``), and its views will be
-written again with its sign-off.
+The latest clk_core paths are 4.7 ps (SS) to 0.8 ps (FF) longer than the
+base's, and the earliest are the same, so a top balanced to one revision's
+views sees at most 4.7 ps more spread from the other. (The views of the
+R8 layout, whose new registers sat up to 86 um from their leaves, read
+382.9 ps at SS.) The functional clock-to-output times of the ECO views are
+461.7 to 847.6 ps at SS and 262.9 to 464.7 ps at FF, within 1 ps of the
+base's.
+
+The ECO layout's worst hold slack was +5.6 ps at FF in its sign-off of
+run R8 (+5.603 ps, the base's own path) and of run R9 (+5.575 ps), so the
+hold margin below holds for both revisions.
 
 Views
 -----

@@ -986,10 +986,26 @@ a stage on the routed base database (``make eco-layout``):
    are placed at the mean of the cells that they connect to and legalized
    with every existing cell locked.
 #. New registers join the leaf of the nearest existing register behind the
-   same clock gate and its scan chain.
+   same clock gate, at most two new registers a leaf, and its scan chain.
+   Each moves to within 10 um of that register, so that its leaf carries
+   no long clock wire: two flops 86 um away took a leaf's slew at SS from
+   43.8 to 77.1 ps in run R8.
+   A reset or mode port reaches the patch logic through its existing input
+   buffer (or the hold buffer that took its place).
 #. Only the patch's cells and the nets on their pins may change in repair:
    cells are sized first, and buffers are added only for slew and hold.
    Only the nets whose pins changed are routed again.
+#. On the extracted wires, a new register that is still late first gets
+   faster base cells at the start of its path, one at a time from the
+   path's start: each takes the SLVT twin of its own footprint, which
+   keeps its pins and wires, and counts as one resized cell. The patch
+   logic loads the base's nets, and the flop of ``cand_word[4]`` of point 0
+   drove 13 loads at a slew of 247 ps, which made the budget's P4 path
+   10.3 ps late; as an SLVT flop it gave that path 137 ps of slack in a
+   timing probe (run R8). Only then are the patch's cells in the late
+   register's fan-in sized again. The stage counts its cells as sign-off
+   does and stops at the limit; the layout of run R9 made four base flops
+   SLVT and counts 400 cells.
 
 Sign-off of the ECO revision has its own configuration with the same
 limits, a frozen comparison against the base routed database (pins, pin

@@ -86,6 +86,33 @@ Runs
      - incremental, 0
      - 0
      - 23,287 (sign-off), 398 cells added
+   * - R8, base
+     - eb38658, 7948c07 (clean checkout)
+     - make signoff, signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - as R5
+     - 0
+     - 23,221 (sign-off)
+   * - R8, ECO
+     - eb38658 and eco/, 7948c07 (clean checkout)
+     - make signoff, whole sign-off, not signed off (clocks)
+     - +33.3 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,287 (sign-off), 399 cells
+   * - R9, ECO
+     - eb38658 and eco/, 6018d43 (working build)
+     - whole sign-off, not signed off (rtl, listed as a fault of the check)
+     - +35.9 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,287 (sign-off), 400 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -99,3 +126,9 @@ R6 built the ECO stage; equivalence caught a logic error in its fourth
 attempt (``R6.rst``). R7 is ``make signoff`` from a clean checkout: the base
 revision passed again, and the ECO revision passed 24 checks and failed
 coverage, mutants, rtl, clocks and electrical (``R7.rst``).
+R8 is ``make signoff`` from a clean checkout again: the base revision is
+signed off a third time, and the ECO revision passed 29 of 30 checks, with
+clock slew over the limit at two leaves, and its routed netlist is
+cycle-exact in all 18 runs (``R8.rst``). R9 signs off the ECO layout with
+its new registers near their clock leaves: 29 of 30, and the RTL
+comparison failed as in R7 where R8 passed it (``R9.rst``).
