@@ -86,4 +86,13 @@ fails on case ``upper`` (report 3 word 0: expected 00016c1b00030405, got
 000113d100030305), and the unchanged RTL passes; the model with the same
 change alters 5 of the 12 reports. The budget_bind baseline was recorded
 again, and the pick bound over every ECO run holds (6 cycles over 32,861
-picks and 1,324 subset starts). MUTANT_RUN
+picks and 1,324 subset starts).
+
+``signoff run signoff/csi_engine_eco.toml --only
+lock,design,bench,coverage,mutants,rtl --out build/so_r9_bench -j 12`` on
+commit 7ed2423: bench 16 of 16, coverage 3 of 3, and mutants 2 of 2 with
+28 of 30 caught (one more proved equivalent) where R8 and the whole run
+above caught 27; mutant 0, the survivor, is caught by budget_bind. By the
+design's own bench alone, which binds at a release, 93.3% (86.7% before).
+The survivors left are 3 and 20, as in the base, and 98 and 107 in control
+logic (18 of 20 caught there). RTL_RESULT
