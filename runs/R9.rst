@@ -57,8 +57,11 @@ It failed one:
                note: 1792 registers of the final netlist have no partner: u_energy.column[0][0][0], ...
 
 The same check on the same patched RTL and the same synthesized netlist
-passed 7 of 7 items in R8, and in an --only run on the R8 layout; it failed
-the same way in R7 and in base run R4. The quantizer is untouched by the
+passed 7 of 7 items on R8's layout (in R8, and in an --only run before it);
+it failed the same way on R7's layout, on base run R4's, and again on this
+layout in the --only run below. Which layouts it fails on has no visible
+link to what they change: the unpaired registers lie in the quantizer and
+the energy unit, which the ECO does not touch. The quantizer is untouched by the
 ECO, and the ECO layout of this run is proved EQUIVALENT to the synthesized
 patched RTL (``make eco-equiv``), so the item is listed as a fault of the
 check (``signoff/pending``, csi_engine_eco:rtl).
@@ -95,4 +98,7 @@ commit 7ed2423: bench 16 of 16, coverage 3 of 3, and mutants 2 of 2 with
 above caught 27; mutant 0, the survivor, is caught by budget_bind. By the
 design's own bench alone, which binds at a release, 93.3% (86.7% before).
 The survivors left are 3 and 20, as in the base, and 98 and 107 in control
-logic (18 of 20 caught there). RTL_RESULT
+logic (18 of 20 caught there). The RTL comparison in the same run failed
+again on this layout, as in the whole run (64 registers, the same 1,808
+and 1,792 unpaired registers), so it fails on R9's layout each time and
+passed on R8's.
