@@ -6,7 +6,7 @@ import sys
 import pya
 
 sys.path.insert(0, "flow")
-from flowlib import Def, component_box, platform_lefs, read_lef_sizes, read_settings  # noqa: E402
+from flowlib import Def, PictureView, component_box, platform_lefs, read_lef_sizes, read_settings  # noqa: E402
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 MARK_UM = 2.5
@@ -67,26 +67,8 @@ for index, (text, layer) in enumerate(entries):
     label.valign = pya.Text.VAlignCenter
     top.shapes(text_layer).insert(label)
 
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#000000")
-view.set_config("text-font", "0")
-view.clear_layers()
-
-
-def show(layer, fill, frame, pattern, width=1):
-    node = pya.LayerPropertiesNode()
-    info = layout.get_info(layer)
-    node.source = f"{info.layer}/{info.datatype}@1"
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = pattern
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-
+picture = PictureView(pya, layout)
+show = picture.show
 
 solid, hollow = 0, 1
 show(cell_layer, 0xdddddd, 0xdddddd, solid, 0)
@@ -95,12 +77,9 @@ show(macro_layer, 0xffffff, 0x000000, hollow, 2)
 for kind, colour in KINDS:
     show(kind_layers[kind], colour, colour, solid, 0)
 show(text_layer, 0x000000, 0x000000, solid)
-view.max_hier()
-view.update_content()
 
 margin = round(6 * units)
 area = pya.Box(die.left - margin, legend_top - square - round(6 * units), die.right + margin, die.top + margin)
 width = int(picture_width)
-height = round(width * area.height() / area.width())
-view.save_image_with_options(out, width, height, 0, 2, 0, area.to_dtype(layout.dbu), False)
+height = picture.save(out, area, width)
 print(f"{out}: {width} x {height} px, " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))

@@ -4,7 +4,7 @@ from collections import Counter
 import pya
 
 sys.path.insert(0, "flow")
-from flowlib import Def, component_box, platform_lefs, read_lef_sizes, read_settings  # noqa: E402
+from flowlib import Def, PictureView, component_box, platform_lefs, read_lef_sizes, read_settings  # noqa: E402
 
 UNITS = [
     ("u_ingest", ("u_ingest",), 0x1f77b4),
@@ -174,26 +174,8 @@ for index, (name, layer) in enumerate(entries):
 legend_bottom = legend_top - ((len(entries) + 2) // 3) * row_height
 
 # drawing
-view = pya.LayoutView()
-view.show_layout(layout, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.set_config("text-color", "#000000")
-view.set_config("text-font", "0")
-view.clear_layers()
-
-
-def show(layer, fill, frame, pattern, width=1):
-    node = pya.LayerPropertiesNode()
-    info = layout.get_info(layer)
-    node.source = f"{info.layer}/{info.datatype}@1"
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = pattern
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-
+picture = PictureView(pya, layout)
+show = picture.show
 
 solid, hollow, hatched = 0, 1, 5
 for unit, colour in legend:
@@ -205,14 +187,11 @@ for colour, layer in pin_layers.items():
     show(layer, colour, colour, solid, 0)
 show(text_layer, 0x000000, 0x000000, solid)
 
-view.max_hier()
-view.update_content()
 
 margin = round(45 * units)
 area = pya.Box(die.left - margin, legend_bottom - round(4 * units), die.right + margin, die.top + round(16 * units))
 width = int(picture_width)
-height = round(width * area.height() / area.width())
-view.save_image_with_options(out, width, height, 0, 2, 0, area.to_dtype(layout.dbu), False)
+height = picture.save(out, area, width)
 total = sum(counts.values())
 print(f"{out}: {width} x {height} px, {total} cells: "
       + ", ".join(f"{name} {count}" for name, count in counts.most_common()))

@@ -222,3 +222,35 @@ def overlap(a, b):
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
     return max(width, 0) * max(height, 0)
+
+
+class PictureView:
+    """A white klayout view of one layout, with layers shown in the order added."""
+
+    def __init__(self, pya, layout):
+        self.pya = pya
+        self.layout = layout
+        self.view = pya.LayoutView()
+        self.view.show_layout(layout, False)
+        for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "true"),
+                           ("text-color", "#000000"), ("text-font", "0")):
+            self.view.set_config(key, value)
+        self.view.clear_layers()
+
+    def show(self, layer, fill, frame, pattern, width=1):
+        node = self.pya.LayerPropertiesNode()
+        info = self.layout.get_info(layer)
+        node.source = f"{info.layer}/{info.datatype}@1"
+        node.fill_color = fill
+        node.frame_color = frame
+        node.dither_pattern = pattern
+        node.width = width
+        self.view.insert_layer(self.view.end_layers(), node)
+
+    def save(self, out, area, width):
+        """Write area (a database-unit box) as a PNG of the given width; returns the height."""
+        self.view.max_hier()
+        self.view.update_content()
+        height = round(width * area.height() / area.width())
+        self.view.save_image_with_options(out, width, height, 0, 2, 0, area.to_dtype(self.layout.dbu), False)
+        return height
