@@ -22,7 +22,9 @@ eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
 views of run R9 (the ECO layout of 400 cells, commit 6018d43, ``make
-eco-views``) carry these clock tree paths at a 20 ps edge at the pin, the
+eco-views``; the clean run R10 of commit 87bcd9c wrote the same Liberty,
+SDC, SPEF, LEF and netlist byte for byte, and a GDS of the same geometry)
+carry these clock tree paths at a 20 ps edge at the pin, the
 same in both modes:
 
 .. list-table::

@@ -113,6 +113,24 @@ Runs
      - incremental, 0
      - 0
      - 23,287 (sign-off), 400 cells
+   * - R10, base
+     - eb38658, 87bcd9c (clean checkout)
+     - make signoff, signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - as R5
+     - 0
+     - 23,221 (sign-off)
+   * - R10, ECO
+     - eb38658 and eco/, 87bcd9c (clean checkout)
+     - make signoff, SIGNOFF OPEN (rtl, listed as a fault of the check)
+     - +35.9 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,287 (sign-off), 400 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -129,6 +147,11 @@ coverage, mutants, rtl, clocks and electrical (``R7.rst``).
 R8 is ``make signoff`` from a clean checkout again: the base revision is
 signed off a third time, and the ECO revision passed 29 of 30 checks, with
 clock slew over the limit at two leaves, and its routed netlist is
-cycle-exact in all 18 runs (``R8.rst``). R9 signs off the ECO layout with
+cycle-exact in all 18 runs (``R8.rst``). R9 is the whole sign-off of the ECO layout with
 its new registers near their clock leaves: 29 of 30, and the RTL
 comparison failed as in R7 where R8 passed it (``R9.rst``).
+R10 is ``make signoff`` from a clean checkout of the commit with R9's ECO
+stage: the base revision is signed off a fourth time, and the ECO
+revision's whole sign-off ended SIGNOFF OPEN, 29 of 30 with the RTL
+comparison failing on its listed item, on a layout identical to R9's
+(``R10.rst``).
