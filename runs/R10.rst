@@ -129,5 +129,11 @@ count the design's own bench alone: mutants 93.3%, control 90%, survivors
 3, 20, 99 and 108 as before.
 
 ``signoff run signoff/csi_engine_eco.toml --release --out
-build/signoff/release_eco -j 14`` started at 14:43 in the same clone, after
-the base's release had ended.
+build/signoff/release_eco -j 14`` in the same clone, from 14:43 to 15:41,
+after the base's release had ended: SIGNOFF FAIL, 29 checks passed and rtl
+failed with the same counts as in the whole run (64 registers, 588 macro
+inputs, 1,808 and 1,792 unpaired registers); at a release a listed item
+counts as a failure (``R10_release_eco.txt``). By the design's own bench
+alone, which binds at a release, coverage read 99.6% of lines and 99.3% of
+branches and mutants 93.3% (control 90%); every other figure is the whole
+run's. Release 1.0 of the ECO revision is therefore not given.
