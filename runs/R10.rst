@@ -114,6 +114,21 @@ netlist the cycle-exact comparison passed all 18 runs (4,370 s), which R9
 had left to the proof against R8's netlist, and the pick bound held on
 those traces too (6 cycles over 32,861 picks and 1,324 subset starts).
 
+Balancing the chains without cells, an analysis only (not run as a
+layout): ``python3 flow/chain_crossovers.py build/eco/csi_engine/scan``
+on this run's ECO chains counts, for each pair of neighbouring chains, the
+points where they could swap tails with both new links at most 5 um long.
+Between chains 3 and 29 most pairs offer hundreds to thousands of such
+points (e.g. 12|13: 793, 311 of them with each new link under one clock
+gate; 15|16: 1,240 and 865), but the boundaries 0|1, 1|2, 9|10, 19|20 and
+29|30 offer none, and 0|1, 1|2 and 9|10 none within 15 um either (19|20
+and 29|30 do). So swapping tails could spread the 56 new clk_core flops
+only over chains 10 to 30, and then only with links of up to 15 um, to
+about 1,130 or 1,131 flops there against 1,127 and 1,128 in the west: not
+within one flop. Each new link would also need its hold timing, with no
+cell left under the limit for a repair.
+It stays listed.
+
 The driver ended ``MAKE SIGNOFF FAIL: 2 of 28 steps failed (eco:eco-signoff-run,
 eco:eco-check-floorplan)``.
 
