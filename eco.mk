@@ -61,7 +61,7 @@ ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTE_ADJUS
     ECO_CLOCK_REACH
 
 $(ECO_DIR)/stamps/layout: $(ECO_DIR)/patch.tcl $(B)/6_route.odb FORCE
-	$(call stamp,$(ECO_DIR)/patch.tcl $(B)/6_route.odb $(B)/scan/chains.tsv flow/9_eco.tcl flow/common.tcl flow/scan.tcl,$(ROUTE_SETTINGS))
+	$(call stamp,$(ECO_DIR)/patch.tcl $(B)/6_route.odb $(B)/scan/chains.tsv flow/9_eco.tcl flow/chain_balance.py flow/common.tcl flow/scan.tcl,$(ROUTE_SETTINGS))
 
 $(ECO_B)/6_route.odb: $(ECO_DIR)/stamps/layout
 	@mkdir -p $(ECO_B)/logs $(ECO_B)/reports
@@ -69,7 +69,7 @@ $(ECO_B)/6_route.odb: $(ECO_DIR)/stamps/layout
 	BUILD_DIR=$(ECO_B) ECO_BASE=$(B) ECO_PATCH=$(ECO_DIR)/patch.tcl $(PIN) $(PNR_RUN) flow/9_eco.tcl \
 	    > $(ECO_B)/logs/9_eco.log 2>&1 || { tail -30 $(ECO_B)/logs/9_eco.log; exit 1; }; \
 	echo "seconds $$(( $$(date +%s) - start ))" > $(ECO_B)/logs/9_eco.time
-	grep -E '^(spare gates used|cells added|setup|hold)|worst slack' $(ECO_B)/logs/9_eco.log
+	grep -E '^(spare gates used|cells added|setup|hold|scan links changed|lengths|new links)|worst slack|worst hold slack' $(ECO_B)/logs/9_eco.log
 
 eco-layout: $(ECO_B)/6_route.odb
 

@@ -960,7 +960,9 @@ New registers
 
 Each new flop is a scan flop on the leaf of the nearest existing flop behind
 the same clock gate, and is stitched into that flop's scan chain, just ahead
-of it, so that a chain never mixes clocks. The 80 flops and their logic are
+of it, so that a chain never mixes clocks. The clk_core chains are then
+balanced again to within one flop by swapping segments between neighbouring
+chains, without cells (see the ECO implementation below). The 80 flops and their logic are
 counted by the ECO stage and by sign-off against the limit of 400 cells
 added, resized or moved.
 
@@ -992,6 +994,17 @@ a stage on the routed base database (``make eco-layout``):
    43.8 to 77.1 ps in run R8.
    A reset or mode port reaches the patch logic through its existing input
    buffer (or the hold buffer that took its place).
+#. The new registers lengthen the chains of the pursuit region by up to 18
+   flops (1,127 to 1,145 in run R10). The clk_core chains lie in upright
+   stripes, each with a west and an east neighbour, and every pair of
+   neighbours swaps one segment of its chain for one of the other's
+   (``flow/chain_balance.py``), so that each chain ends within one flop of
+   the others and keeps its scan port, first flop and last flop. Each swap
+   makes four new links, each between two flops under one clock gate at
+   most 5 um apart; links through buffers and the new registers' links stay.
+   The stage times every new link for hold on the extracted wires and stops
+   if one misses. No cell is added, resized or moved for it; only the scan
+   nets whose loads changed are routed again.
 #. Only the patch's cells and the nets on their pins may change in repair:
    cells are sized first, and buffers are added only for slew and hold.
    Only the nets whose pins changed are routed again.

@@ -377,12 +377,50 @@ foreach flop $new_flops {
     }
     if {!$found} { error "$neighbour is in no chain" }
 }
-set file [open $build/scan/chains.tsv w]
+set file [open $build/scan/chains_stitched.tsv w]
 foreach chain $chains {
     lassign $chain number clock members
     puts $file "$number\t$clock\t[join $members " "]"
 }
 close $file
+
+# The new registers lengthen the chains of the pursuit region by up to 18 flops (1,127 to 1,145 in run
+# R10). Neighbouring chains swap segments at points where both new links join flops under one clock gate
+# at most 5 um apart, so that every clk_core chain ends within one flop of the others with no cell added or
+# moved (flow/chain_balance.py). A link through a buffer, and the new registers, keep their links.
+write_scan_flops $build/scan/flops.tsv {clk_core clk_ctrl}
+set file [open $build/scan/chains_fixed.txt w]
+foreach flop $new_flops { puts $file [lindex $flop 0] }
+set before {}
+foreach chain $chains {
+    set members [lindex $chain 2]
+    foreach first [lrange $members 0 end-1] second [lrange $members 1 end] {
+        dict set before $second $first
+        if {[[[find_inst $second] findITerm SI] getNet] ne [[[find_inst $first] findITerm QN] getNet]} {
+            puts $file $second
+        }
+    }
+}
+close $file
+exec python3 flow/chain_balance.py $build/scan --stitched $build/scan/chains_stitched.tsv \
+    --avoid $build/scan/chains_fixed.txt --out $build/scan/chains.tsv >@ stdout 2>@ stderr
+set relinked {}
+set file [open $build/scan/chains.tsv]
+foreach line [split [string trim [read $file]] \n] {
+    set members [split [lindex [split $line \t] 2] " "]
+    foreach first [lrange $members 0 end-1] second [lrange $members 1 end] {
+        if {[dict get $before $second] eq $first} continue
+        set scan_in [[find_inst $second] findITerm SI]
+        dict set touched [[$scan_in getNet] getName] 1
+        $scan_in disconnect
+        set link [[[find_inst $first] findITerm QN] getNet]
+        $scan_in connect $link
+        dict set touched [$link getName] 1
+        lappend relinked $second
+    }
+}
+close $file
+puts "scan links changed by balancing [llength $relinked]"
 
 # legal places for the new cells only
 foreach inst [$block getInsts] {
@@ -581,6 +619,16 @@ if {[dict size $late_cone]} {
     read_spef $build/6_route.spef
 }
 puts "eco cells [eco_cell_count] (limit $limit)"
+# The balancing's new links are timed here with scan_en free, on the extracted wires at both corners.
+set worst_link 1e9
+foreach name $relinked {
+    set slack [get_property [get_pins $name/SI] slack_min]
+    if {$slack < $worst_link} { set worst_link $slack; set worst_name $name }
+}
+if {[llength $relinked]} {
+    puts [format "worst hold slack of a balancing link %.1f ps at %s/SI" $worst_link $worst_name]
+    if {$worst_link < 0} { error "a scan link of the balancing misses hold" }
+}
 mission_mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -129,6 +129,16 @@ within one flop. Each new link would also need its hold timing, with no
 cell left under the limit for a repair.
 It stays listed.
 
+Correction (run R11): this analysis paired each chain with the chains
+numbered one below and one above it, but the chains lie in upright stripes
+whose numbers do not follow their order from west to east (9 8 7 6 5 4 3
+30 2 29 28 ... 21 20 1 19 18 ... 11 10 0). Chains 0 and 1, 1 and 2, 9 and
+10, 19 and 20, and 29 and 30 are not neighbours, so the five boundaries
+without crossover points are not boundaries at all. Paired by stripes, every
+neighbouring pair offers hundreds of points with both new links under one
+clock gate and within 5 um, and run R11 balances the chains so
+(``flow/chain_balance.py``, which replaces ``flow/chain_crossovers.py``).
+
 The driver ended ``MAKE SIGNOFF FAIL: 2 of 28 steps failed (eco:eco-signoff-run,
 eco:eco-check-floorplan)``.
 
