@@ -1017,8 +1017,9 @@ a stage on the routed base database (``make eco-layout``):
    10.3 ps late; as an SLVT flop it gave that path 137 ps of slack in a
    timing probe (run R8). Only then are the patch's cells in the late
    register's fan-in sized again. The stage counts its cells as sign-off
-   does and stops at the limit; the layout of run R9 made four base flops
-   SLVT and counts 400 cells.
+   does and stops at the limit; the layouts of runs R9 and R10 made four
+   base flops SLVT and counted 400 cells, and that of run R11, with the
+   chains balanced, had no late new register and counts 397 (397 added).
 
 Sign-off of the ECO revision has its own configuration with the same
 limits, a frozen comparison against the base routed database (pins, pin

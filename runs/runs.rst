@@ -131,6 +131,15 @@ Runs
      - incremental, 0
      - 0
      - 23,287 (sign-off), 400 cells
+   * - R11, ECO
+     - eb38658 and eco/, b7ee11c (working build)
+     - whole sign-off, SIGNOFF PASS with 30 checks
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,288 (sign-off), 397 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -155,3 +164,7 @@ stage: the base revision is signed off a fourth time, and the ECO
 revision's whole sign-off ended SIGNOFF OPEN, 29 of 30 with the RTL
 comparison failing on its listed item, on a layout identical to R9's
 (``R10.rst``).
+R11 balances the ECO's scan chains in its stage by segment swaps between
+neighbouring stripes (chains of 1,129 to 1,130 flops, 120 new links, no
+cell); the ECO layout of 397 cells ended its whole sign-off SIGNOFF PASS
+with 30 checks, the RTL comparison included (``R11.rst``).
