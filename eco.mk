@@ -155,7 +155,10 @@ eco-pick-bound: $(ECO_SRC)/.applied
 eco-xcheck: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify
 
+# The ECO database is not remade from here (-o), so make would keep the reports of an earlier ECO layout by
+# their dates: they are written again each time (run R11 read R10's reports so).
 eco-clock-check:
+	rm -f $(foreach c,$(CLOCK_CORNERS),$(ECO_CHECKS)/clocks/$(c).txt)
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) CHECKS_DIR=$(ECO_CHECKS) -o $(ECO_B)/6_route.odb clock-check
 
 eco-scan-shift:

@@ -21,11 +21,9 @@ eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
 eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
-views of run R9 (the ECO layout of 400 cells, commit 6018d43, ``make
-eco-views``; the clean run R10 of commit 87bcd9c wrote the same Liberty,
-SDC, SPEF, LEF and netlist byte for byte, and a GDS of the same geometry)
-carry these clock tree paths at a 20 ps edge at the pin, the
-same in both modes:
+views of the clean run R12 (the ECO layout of 397 cells with balanced scan
+chains, the same DEF as run R11's, ``make eco-views``) carry these clock
+tree paths at a 20 ps edge at the pin, the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -37,31 +35,31 @@ same in both modes:
      - clk_ctrl max
    * - SS
      - 314.9 ps
-     - 374.1 ps
-     - 233.9 ps
-     - 259.8 ps
+     - 373.9 ps
+     - 234.0 ps
+     - 259.9 ps
    * - TT
      - 238.3 ps
-     - 278.8 ps
+     - 278.7 ps
      - 179.5 ps
-     - 196.8 ps
+     - 196.9 ps
    * - FF
      - 193.6 ps
-     - 225.7 ps
-     - 147.7 ps
+     - 225.8 ps
+     - 147.8 ps
      - 160.8 ps
 
-The latest clk_core paths are 4.7 ps (SS) to 0.8 ps (FF) longer than the
+The latest clk_core paths are 4.5 ps (SS) to 0.9 ps (FF) longer than the
 base's, and the earliest are the same, so a top balanced to one revision's
-views sees at most 4.7 ps more spread from the other. (The views of the
+views sees at most 4.5 ps more spread from the other. (The views of the
 R8 layout, whose new registers sat up to 86 um from their leaves, read
-382.9 ps at SS.) The functional clock-to-output times of the ECO views are
-461.7 to 847.6 ps at SS and 262.9 to 464.7 ps at FF, within 1 ps of the
-base's.
+382.9 ps at SS; those of R9 and R10, 374.1 ps.) The functional
+clock-to-output times of the ECO views are 461.9 to 847.6 ps at SS and
+263.0 to 464.7 ps at FF, within 1.5 ps of the base's.
 
 The ECO layout's worst hold slack was +5.6 ps at FF in its sign-off of
-run R8 (+5.603 ps, the base's own path) and of run R9 (+5.575 ps), so the
-hold margin below holds for both revisions.
+run R8 (+5.603 ps, the base's own path), of runs R9 and R10 (+5.575 ps) and
+of run R11 (+5.574 ps), so the hold margin below holds for both revisions.
 
 Views
 -----
@@ -290,5 +288,10 @@ on clk_core, stitched by placement. scan_in[i] and scan_out[i] are the ends
 of chain i. In the shift mode both clocks run at 100 MHz with scan_en and
 scan_mode at 1. The flops are ASAP7 SDFH cells, which have only an inverted
 output, so a chain may invert at each stage; the order and the polarity of
-each chain are written by the flow to ``build/csi_engine/scan/chains.tsv``.
+each chain are written by the flow to ``build/csi_engine/scan/chains.tsv``,
+and for the ECO revision by its stage to ``build/eco/csi_engine/scan/chains.tsv``.
+The clk_core chains hold 1,127 or 1,128 flops in the base revision and
+1,129 or 1,130 in the ECO revision, whose stage rebalances them (run R11);
+chain 31 holds 453 in the base revision and 469 in the ECO revision. The order within the chains differs between the
+revisions, so a tester takes each revision's own chain file.
 The SRAM macros are not scanned.

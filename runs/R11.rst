@@ -99,7 +99,12 @@ Own checks on this layout
   clk_ctrl 469; the chain item failed in R8 to R10.
 * ``eco-scan-shift``: every chain shifts its length (1,129 or 1,130, and
   469).
-* ``eco-clock-check``: clk_core 321.5 to 389.7 ps at SS, skew 68.2 ps.
+* ``eco-clock-check``: it printed clk_core 321.5 to 389.7 ps at SS, skew
+  68.2 ps, but those were R10's reports: the target tells make not to
+  remake the ECO database, and so make kept the reports of the earlier ECO
+  layout. The target now writes them again each time; on this layout they
+  read clk_core 321.5 to 382.2 ps at SS, skew 60.7 ps (CLOCKS PASS), as in
+  the clean run R12.
 * ``eco-equiv``: EQUIVALENT to the synthesized patched RTL (148 s).
 
 ``eco-trace-compare-netlist`` was started on cores 12 to 14 and stopped

@@ -140,6 +140,24 @@ Runs
      - incremental, 0
      - 0
      - 23,288 (sign-off), 397 cells
+   * - R12, base
+     - eb38658, 332a46f (clean checkout)
+     - make signoff, signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - as R5
+     - 0
+     - 23,221 (sign-off)
+   * - R12, ECO
+     - eb38658 and eco/, 332a46f (clean checkout)
+     - make signoff, signed off
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,288 (sign-off), 397 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -168,3 +186,6 @@ R11 balances the ECO's scan chains in its stage by segment swaps between
 neighbouring stripes (chains of 1,129 to 1,130 flops, 120 new links, no
 cell); the ECO layout of 397 cells ended its whole sign-off SIGNOFF PASS
 with 30 checks, the RTL comparison included (``R11.rst``).
+R12 is ``make signoff`` from a clean checkout of the commit with R11's ECO
+stage: both revisions ended their whole sign-off SIGNOFF PASS with 30
+checks, on layouts identical to R10's base and R11's ECO (``R12.rst``).
