@@ -6,7 +6,7 @@ What was run
 
 ``make signoff CPUS=0-14 THREADS=8 SIGNOFF_JOBS=15 SIGNOFF_FLAGS=--keep-going``
 in a fresh clone of commit 332a46f with an empty build folder, from 18:40
-to 22:40 or so (see the last part). Nothing was pulled into the clone during the run. The commit holds
+to 22:35. Nothing was pulled into the clone during the run. The commit holds
 the ECO stage of R11 (scan chains balanced by segment swaps) and an empty
 ``signoff/pending``. The thread count is R10's (8); the run had 15 cores
 instead of 12, and the sign-off 15 jobs.
@@ -46,8 +46,8 @@ Wall time of each part
      - 23, 14, 20, 1, 105, 8, 9
      - PASS
    * - eco-trace-compare-netlist
-     - see below
-     - see below
+     - 4,463
+     - PASS: 18 of 18 runs cycle-exact on the routed netlist
 
 The base revision
 -----------------
@@ -82,6 +82,11 @@ bound over every run, budget runs included (6 cycles over 32,861 picks and
 The ECO's routed netlist
 ------------------------
 
-``eco-trace-compare-netlist``, the last step, had not ended when this
-record was first written; its result and the driver's verdict follow when
-it ends.
+``eco-trace-compare-netlist`` passed all 18 runs (4,463 s): the routed
+netlist of the balanced layout is cycle-exact against the baseline, budget
+runs included, and the pick bound held on its traces (6 cycles over 32,861
+picks and 1,324 subset starts).
+
+The driver ended ``MAKE SIGNOFF PASS: 28 steps passed``: both revisions
+pass sign-off from one clean ``make signoff`` run, with every own check on
+both.
