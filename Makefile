@@ -170,12 +170,13 @@ views-selftest:
 early: $(B)/4_place.odb
 	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --early $(B)/4_place.def --out $(B)/signoff_early -j $(THREADS)
 
-check-floorplan: $(B)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(B)/4_place.def --plan $(B)/floorplan/floorplan.json --chains $(B)/scan/chains.tsv
+# the floorplan's items on the routed layout, whose routes the layer item reads
+check-floorplan: $(B)/6_route.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/6_route.def --plan $(B)/floorplan/floorplan.json --chains $(B)/scan/chains.tsv
 
-check-floorplan-selftest: $(B)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --selftest $(B)/4_place.def --plan $(B)/floorplan/floorplan.json \
-	    --chains $(B)/scan/chains.tsv --scratch $(B)/selftest
+check-floorplan-selftest: $(B)/6_route.odb
+	$(PYTHON) scripts/check_floorplan.py --selftest $(B)/6_route.def --placed $(B)/4_place.def \
+	    --plan $(B)/floorplan/floorplan.json --chains $(B)/scan/chains.tsv --scratch $(B)/selftest
 
 clean-flow:
 	rm -rf $(B)

@@ -175,6 +175,16 @@ eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-eq
 .PHONY: eco-trace-compare eco-trace-compare-netlist eco-pick-bound eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
     eco-checks
 
+# the SLVT share of the ECO layout's cells, read from its routed DEF as the gate reads the base's; its timing
+# and router checks are sign-off's (eco-signoff-run, eco-clock-check)
+eco-gate:
+	@test -f $(ECO_B)/6_route.def || { echo "eco-gate: no ECO layout in $(ECO_B)"; exit 1; }
+	$(PYTHON) flow/metrics.py $(ECO_B) > $(ECO_B)/metrics.txt
+	$(PYTHON) scripts/ci_gate.py $(ECO_B)/metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT) \
+	    --require=cells,slvt_share,utilization
+
+.PHONY: eco-gate
+
 # cells added, resized and moved against the base layout, as sign-off counts them
 eco-count:
 	$(PYTHON) scripts/eco_count.py $(B)/6_route.def $(ECO_B)/6_route.def --limit $(ECO_CELL_LIMIT)
@@ -193,11 +203,11 @@ eco-views:
 ECO_SIGNOFF_RECORD =
 
 eco-signoff-run: $(ECO_DESIGN)
-	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out build/signoff/csi_engine_eco -j $(SIGNOFF_JOBS) \
-	    $(ECO_SIGNOFF_RECORD)
+	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	    $(ECO_SIGNOFF_RECORD) $(SIGNOFF_RUN_FLAGS)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
-SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
+SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gate eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
     eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 

@@ -3,6 +3,7 @@ SIM_SOURCES = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 V = build/verify
 TRACE_JOBS = 1
 
+.PHONY: docs-check docs-check-selftest
 .PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound \
     trace-compare-selftest pick-bound-selftest mutant-tests mutant-proofs
 
@@ -95,6 +96,21 @@ pick-bound-selftest:
 	done
 	@echo "pick-bound-selftest PASS: the bound rejected a seven-cycle pick at each of picks $(PICK_DELAYS) and passed the unaltered trace"
 
+# every .rst file of the repository, rendered with docutils; any warning or error fails
+docs-check:
+	$(PYTHON) scripts/check_rst.py
+
+# a copy of tools/README.rst with a paragraph inside the table of tools, which the renderer must reject
+docs-check-selftest:
+	@mkdir -p $(V)/rst_selftest
+	$(PYTHON) -c "import sys; rows = open('tools/README.rst').read().split(chr(10)); \
+	    at = rows.index(next(r for r in rows if r.startswith('Tool  '))) + 2; \
+	    rows.insert(at + 1, '    A paragraph that belongs below the table.'); sys.stdout.write(chr(10).join(rows))" \
+	    > $(V)/rst_selftest/broken_table.rst
+	@if $(PYTHON) scripts/check_rst.py $(V)/rst_selftest/broken_table.rst; then \
+	    echo "docs-check-selftest FAIL: the check passed a broken table"; exit 1; \
+	else echo "docs-check-selftest PASS: the check rejected a broken table"; fi
+
 # the flow's own figures against the list of open items
 gate: $(B)/metrics.txt
 	$(PYTHON) scripts/ci_gate.py $(B)/metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT)
@@ -106,4 +122,9 @@ gate-selftest: $(B)/metrics.txt
 	    $(B)/metrics.txt > $(V)/gate/bad_metrics.txt
 	@if $(PYTHON) scripts/ci_gate.py $(V)/gate/bad_metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT); then \
 	    echo "gate-selftest FAIL: the gate passed a hold miss and an SLVT share of 40%"; exit 1; \
-	else echo "gate-selftest PASS: the gate rejected the bad figures"; fi
+	else echo "gate-selftest: the gate rejected the bad figures"; fi
+	grep -v '^func_\|^shift_\|^drc_' $(B)/metrics.txt | sed 's/^slvt_share .*/slvt_share 0.330/' > $(V)/gate/bad_eco_metrics.txt
+	@if $(PYTHON) scripts/ci_gate.py $(V)/gate/bad_eco_metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT) \
+	    --require=cells,slvt_share,utilization; then \
+	    echo "gate-selftest FAIL: the ECO layout's gate passed an SLVT share of 33%"; exit 1; \
+	else echo "gate-selftest PASS: the gate rejected the bad figures, and an SLVT share of 33% in the ECO layout's form"; fi

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second set of cases came from a later reading of the plan. Each fault below
-was fixed in the plan, and the specification (:doc:`spec`) and the
-interface (:doc:`interface`) carry the fix. The last column names the bench
+was fixed in the plan, and the specification (`spec.rst <spec.rst>`__) and the
+interface (`interface.rst <interface.rst>`__) carry the fix. The last column names the bench
 run (``+test=NAME`` of ``tb/csi_engine_tb.sv``), the model test or the
 layout run that covers it.
 
@@ -209,7 +209,7 @@ Second reading
 Review of the joint coefficient budget
 --------------------------------------
 
-The plan of the ECO revision (the joint coefficient budget in :doc:`spec`)
+The plan of the ECO revision (the joint coefficient budget in `spec.rst <spec.rst>`__)
 was reviewed before any patch was written, by a reviewer who had only the
 requirements and the plan. A check of the first RTL patch against the
 extended model found one more fault (E8).

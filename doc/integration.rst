@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The CSI engine is delivered as one hard block (``csi_engine``) for the modem
-top. Its ports and registers are in :doc:`interface`, its floorplan in
-:doc:`spec`.
+top. Its ports and registers are in `interface.rst <interface.rst>`__, its floorplan in
+`spec.rst <spec.rst>`__.
 
 Revisions
 ---------
@@ -11,7 +11,7 @@ Revisions
 Two revisions ship, with the same ports, pins, outline, macros and clock
 tree. The ECO revision adds the joint coefficient budget: the BUDGET
 register (``0x0012``, reset 0xFF, part of the staged settings) and the
-masking that it applies in pursuit (:doc:`spec`, Joint coefficient budget).
+masking that it applies in pursuit (`spec.rst <spec.rst>`__, Joint coefficient budget).
 With BUDGET at its reset value both revisions give the same reports, cycle
 for cycle. A driver tells them apart by reading BUDGET after a control
 reset: 0xFF in the ECO revision, 0 in the base revision.
@@ -243,16 +243,16 @@ port registers.
    * - Ports
      - Clock
      - Outside the block
-   * - est_
+   * - ``est_*``
      - clk_core
      - 360 ps each way
-   * - rpt_
+   * - ``rpt_*``
      - clk_core
      - 445 ps each way
-   * - reg_
+   * - ``reg_*``
      - clk_ctrl
      - 1.8 ns each way
-   * - scan_ (shift mode)
+   * - ``scan_*`` (shift mode)
      - both at 100 MHz
      - 2.0 ns each way
 

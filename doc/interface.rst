@@ -4,7 +4,7 @@ CSI engine interface
 The engine has two clock domains. The estimate and report streams run on
 clk_core, the register port on clk_ctrl, and the two clocks are
 asynchronous. Every input goes to a flop and every output comes from a flop.
-The arithmetic behind the streams is in :doc:`spec`.
+The arithmetic behind the streams is in `spec.rst <spec.rst>`__.
 
 Two revisions ship with the same ports, pins and timing views of the ports.
 The ECO revision adds the joint coefficient budget: the BUDGET register
@@ -151,7 +151,7 @@ the report stream, so rpt_tready held at 0 eventually holds est_tready at 0,
 and no beat or report word is lost or reordered under any backpressure.
 
 Reports leave in the order in which their first beats arrived. The format
-of the words is in :doc:`spec`, Report.
+of the words is in `spec.rst <spec.rst>`__, Report.
 
 Register port
 -------------

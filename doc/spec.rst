@@ -11,7 +11,7 @@ per-point penalty, and codes amplitudes, phases and bitmaps into a 64-bit
 stream. It is one flat block on ASAP7 with about 80,000 standard cells and 24
 SRAM macros, and it sustains one report every 2,560 core cycles at 1.12 GHz.
 
-The ports and registers are specified in :doc:`interface`. This document
+The ports and registers are specified in `interface.rst <interface.rst>`__. This document
 gives the arithmetic, the units, the clocks and resets, the floorplan and the
 budgets. The reference model (``model/csi_model.py``) implements the
 arithmetic below bit for bit.
@@ -725,7 +725,7 @@ M7. The grid has M1 and M2 rails and pairs of VDD and VSS straps on M5
 (0.544 um at 5.4 um), and draws the modem's M8 and M9 straps (1.6 um wide,
 20 um pitch) over the block. The modem feeds each rail through bumps every
 40 um on M9, and the static drop is analysed with those feed points
-(:doc:`integration`).
+(`integration.rst <integration.rst>`__).
 
 The M6 straps are twice the width first planned (0.288 um) and the M7
 straps stand at half the planned pitch (10.8 um). With the first grid, VSS

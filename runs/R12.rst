@@ -1,5 +1,5 @@
 R12: make signoff from a clean checkout, both revisions, balanced ECO chains
-===========================================================================
+============================================================================
 
 What was run
 ------------

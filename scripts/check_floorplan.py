@@ -246,9 +246,20 @@ class Checker:
         high += [name for name, pin in self.layout.pins.items() if pin["use"] not in ("POWER", "GROUND")
                  and pin["layer"] in LAYER_ORDER and LAYER_ORDER.index(pin["layer"]) > top]
         routed = sum(1 for layers in self.layout.net_layers.values() if layers)
+        # a net of two or more pins with no route; the item judges the routed layout only, so a layout with no
+        # routes (a placement) fails it rather than passing with nothing to judge
+        signal = {net for net, pins in self.layout.nets.items() if len(pins) >= 2}
+        open_nets = sorted(net for net in signal if not self.layout.net_layers.get(net))
+        if not routed:
+            self.result("routing layers", False, f"no net of the {len(self.layout.nets)} is routed: the item needs "
+                        "the routed layout")
+            return
         self.result("routing layers", not high,
                     f"{len(high)} signal nets or pins above {self.settings['MAX_ROUTING_LAYER']}" if high else
-                    f"no signal net or pin above {self.settings['MAX_ROUTING_LAYER']} ({routed} nets routed so far)")
+                    f"no signal net or pin above {self.settings['MAX_ROUTING_LAYER']} ({routed} nets routed)")
+        self.result("nets routed", not open_nets,
+                    f"{len(signal) - len(open_nets)} of {len(signal)} nets of two or more pins have routes"
+                    + (f", first unrouted {open_nets[0]}" if open_nets else ""))
 
 
 def run_checks(def_path, plan_path, chains_path):
@@ -281,7 +292,13 @@ def selftest(args):
     outcomes = []
 
     good = subprocess.run(command + [args.def_file], capture_output=True, text=True)
-    outcomes.append(("placed layout passes", good.returncode == 0, good.stdout.strip().splitlines()[-1:]))
+    outcomes.append(("routed layout passes", good.returncode == 0, good.stdout.strip().splitlines()[-1:]))
+
+    if args.placed:
+        placed = subprocess.run(command + [args.placed], capture_output=True, text=True)
+        outcomes.append(("placement without routes fails", placed.returncode != 0
+                         and "FAIL routing layers" in placed.stdout,
+                         [line for line in placed.stdout.splitlines() if line.startswith("FAIL")][:1]))
 
     # move one estimate pin from the west edge to the north edge
     moved = os.path.join(args.scratch, "moved_pin.def")
@@ -316,6 +333,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--placed", help="selftest: a placed layout without routes, which must fail")
     parser.add_argument("--scratch", default="build/csi_engine/selftest")
     args = parser.parse_args()
     if args.selftest:

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--logs", default="build/signoff/logs")
     parser.add_argument("--keep-going", action="store_true", help="run the later steps after a failure")
     parser.add_argument("--dry-run", action="store_true", help="print the steps and run none")
+    parser.add_argument("--title", default="MAKE SIGNOFF", help="first words of the final verdict line")
     args = parser.parse_args()
 
     steps, parts = parse_steps(args.steps)
@@ -114,11 +115,11 @@ def main():
 
     failures = [name for name, passed, _ in results if not passed]
     if not results:
-        verdict = "MAKE SIGNOFF FAIL: no steps"
+        verdict = f"{args.title} FAIL: no steps"
     elif failures:
-        verdict = f"MAKE SIGNOFF FAIL: {len(failures)} of {len(results)} steps failed ({', '.join(failures)})"
+        verdict = f"{args.title} FAIL: {len(failures)} of {len(results)} steps failed ({', '.join(failures)})"
     else:
-        verdict = f"MAKE SIGNOFF PASS: {len(results)} steps passed"
+        verdict = f"{args.title} PASS: {len(results)} steps passed"
     print(verdict)
     with open(summary, "a") as handle:
         handle.write(verdict + "\n")
