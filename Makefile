@@ -16,6 +16,7 @@ run = @mkdir -p $(B)/logs $(B)/reports; start=$$(date +%s); echo "$(2)"; \
     $(PIN) $(1) > $(B)/logs/$(2).log 2>&1 || { tail -30 $(B)/logs/$(2).log; exit 1; }; \
     echo "seconds $$(( $$(date +%s) - start ))" > $(B)/logs/$(2).time
 
+.PHONY: loop-slack target-slack
 .PHONY: flow synth floorplan pdn place cts route gds report metrics early check-floorplan check-floorplan-selftest clean-flow views views-selftest FORCE
 
 flow: gds report metrics
@@ -165,6 +166,27 @@ views-selftest:
 	@if $(PYTHON) scripts/check_views.py $(B)/views_selftest --modes $(VIEW_MODES) --corners $(VIEW_CORNERS); then \
 	    echo "views-selftest FAIL: the check passed a fast model with the slow corner's arcs"; exit 1; \
 	else echo "views-selftest PASS: the check rejected the slow model as the fast one"; fi
+
+# worst setup slack of each pursuit stage's endpoints on the routed layout, as the specification tabulates it;
+# no flow stage is a prerequisite, so that it can read another build folder's layout
+loop-slack:
+	@test -f $(B)/6_route.odb -a -f $(B)/6_route.spef || { echo "loop-slack: no routed layout in $(B)"; exit 1; }
+	$(call run,env LOOP_DB=$(B)/6_route.odb LOOP_SPEF=$(B)/6_route.spef $(PNR_RUN) flow/loop_slack.tcl,loop_slack)
+	@grep "^stage" $(B)/logs/loop_slack.log | tee $(B)/reports/loop_slack.txt
+
+# worst slack of each clock's register paths and of each port group, per mode, on the routed layout; no flow
+# stage is a prerequisite, as for loop-slack
+target-slack:
+	@test -f $(B)/6_route.odb -a -f $(B)/6_route.spef || { echo "target-slack: no routed layout in $(B)"; exit 1; }
+	@rm -f $(B)/reports/target_slack.txt
+	@for mode in func shift; do \
+	    $(PIN) env MODE=$$mode $(PNR_RUN) flow/target_slack.tcl > $(B)/logs/target_slack_$$mode.log 2>&1 || \
+	        { tail -20 $(B)/logs/target_slack_$$mode.log; exit 1; }; \
+	    grep "^$$mode " $(B)/logs/target_slack_$$mode.log >> $(B)/reports/target_slack.txt; \
+	done
+	@test $$(wc -l < $(B)/reports/target_slack.txt) -eq 60 || \
+	    { echo "target-slack: expected 60 lines in $(B)/reports/target_slack.txt"; exit 1; }
+	cat $(B)/reports/target_slack.txt
 
 # checks
 early: $(B)/4_place.odb

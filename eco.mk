@@ -195,6 +195,14 @@ eco-count-selftest:
 	    echo "eco-count-selftest FAIL: the count passed 100 as a limit"; exit 1; \
 	else echo "eco-count-selftest PASS: the count rejected a limit of 100"; fi
 
+eco-loop-slack:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) loop-slack
+
+eco-target-slack:
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) target-slack
+
+.PHONY: eco-loop-slack eco-target-slack
+
 eco-views:
 	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) views
 
@@ -207,7 +215,7 @@ eco-signoff-run: $(ECO_DESIGN)
 	    $(ECO_SIGNOFF_RECORD) $(SIGNOFF_RUN_FLAGS)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
-SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gate eco-gds eco-design eco-views eco-signoff-run eco-clock-check \
+SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gate eco-gds eco-design eco-views eco-target-slack eco-loop-slack eco-signoff-run eco-clock-check \
     eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 

@@ -18,27 +18,55 @@ set stages [list \
     P6 [list "$point.port_gain*" "$point.basis_gain*" "$point.portable*" "$point.basisable*" \
         "$point.port_count*" "$point.basis_count*" "$point.selected_*" "$point.member*" "u_pursuit.score*"]]
 
-foreach {stage patterns} $stages {
+proc d_pins {patterns} {
     set pins {}
     foreach pattern $patterns {
-        set cells [get_cells -quiet $pattern]
-        foreach cell $cells {
-            set pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"]
-            foreach p $pin {
-                if {[get_property $p lib_pin_name] in {D}} { lappend pins $p }
+        foreach cell [get_cells -quiet $pattern] {
+            foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 0"] {
+                if {[get_property $pin lib_pin_name] in {D}} { lappend pins $pin }
             }
         }
     }
+    return $pins
+}
+
+proc worst_slack {pins} {
+    set worst 1e9
+    set where ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack < $worst} {
+            set worst $slack
+            set where [get_full_name $pin]
+        }
+    }
+    return [list $worst $where]
+}
+
+foreach {stage patterns} $stages {
+    set pins [d_pins $patterns]
     if {[llength $pins] == 0} {
         puts "stage $stage no endpoints"
         exit 1
     }
-    set worst 1e9
-    foreach p $pins {
-        set slack [get_property $p slack_max]
-        if {$slack < $worst} { set worst $slack }
+    lassign [worst_slack $pins] worst where
+    puts [format "stage %s endpoints %d worst_setup_ps %.1f at %s" $stage [llength $pins] $worst $where]
+}
+
+# registers of the coefficient budget, and the eligibility flops behind its mask gates; only the ECO
+# revision has the first two
+set budget_stages [list \
+    P4_budget_left [list "u_pursuit.budget_left*"] \
+    P5_budget_flags [list "$point.port_budget_short*" "$point.basis_budget_short*"] \
+    P6_eligibility [list "$point.portable*" "$point.basisable*"]]
+foreach {stage patterns} $budget_stages {
+    set pins [d_pins $patterns]
+    if {[llength $pins] == 0} {
+        puts "stage $stage endpoints 0 on this layout"
+        continue
     }
-    puts [format "stage %s endpoints %d worst_setup_ps %.1f" $stage [llength $pins] $worst]
+    lassign [worst_slack $pins] worst where
+    puts [format "stage %s endpoints %d worst_setup_ps %.1f at %s" $stage [llength $pins] $worst $where]
 }
 
 # the macro inputs that P3 drives
