@@ -29,10 +29,11 @@ def main():
     files = sys.argv[1:]
     if not files:
         listed = subprocess.run(["git", "ls-files", "*.rst"], capture_output=True, text=True)
-        if listed.returncode != 0:
-            print(f"RST FAIL: cannot list the repository's files: {listed.stderr.strip()}")
-            return 1
-        files = listed.stdout.split()
+        if listed.returncode == 0:
+            files = listed.stdout.split()
+        else:
+            # a copy without git history: every .rst file outside the build folder
+            files = sorted(str(path) for path in Path(".").rglob("*.rst") if path.parts[0] not in ("build", ".git"))
     if not files:
         print("RST FAIL: no .rst file found")
         return 1
