@@ -58,8 +58,9 @@ trace-compare-selftest:
 mutant-tests:
 	SIM="$(SIM_RUN)" $(PIN) bash tests/mutants/run.sh $(V)/mutant_tests
 
-# an unbounded proof that mutant 20 leaves the quantizer unchanged, and two bad inputs that the method must reject
-# (the quantizer leaving DRAIN early, and mutant 3)
+# unbounded proofs that mutants 20, 99 and 108 leave what their units pass on unchanged, each with a bad input
+# that its proof must reject (the quantizer leaving DRAIN early and mutant 3, a lane moving the half it passes
+# on, the first slot taken before the ranking)
 mutant-proofs:
 	$(PIN) bash tests/mutants/proofs.sh $(V)/mutant_proofs
 

@@ -1,12 +1,15 @@
 #!/bin/bash
 # usage: tests/mutants/proofs.sh SCRATCH
-# Unbounded proofs (SymbiYosys, abc pdr, read_slang) that a surviving mutant cannot change what its unit
-# does, with a bad input that each proof must reject. Every proof is of one property on the original
-# unit, with all the unit's inputs free, after the first clk edge with rst at 1, scan_en at 0 and the
-# clock gates as the ICG cell behaves (proof_clock_gate.sv, multiclock): the mutated logic, evaluated in
-# every state the original reaches, gives the value that the original uses wherever that value is read.
-# Then the mutant steps through the same states as the original for every input sequence, so its
-# outputs, and those of csi_engine around it, are the same.
+# Unbounded proofs (SymbiYosys, read_slang) that a surviving mutant cannot change what its unit does, with
+# a bad input that each proof must reject. Every proof is of one property on the original unit, with all
+# the unit's inputs free, after the first clk edge with rst at 1, scan_en at 0 and the clock gates as the
+# ICG cell behaves (proof_clock_gate.sv, multiclock): the mutated logic, evaluated in every state the
+# original reaches, gives the value that the original uses wherever that value is read. Then the mutant
+# steps through the same states as the original for every input sequence, so its outputs, and those of
+# csi_engine around it, are the same. Mutant 108 is the exception: its slots are the original's moved by
+# one offset per point, which the raw buffer's readers cannot see (proof_108.sv).
+# Only PASS proves. The bad inputs must end FAIL, with a counterexample from the initial state; a failed
+# induction step alone ends UNKNOWN and counts as a miss, as does a time-out.
 set -u
 
 if [ $# -ne 1 ]; then
@@ -20,7 +23,7 @@ limit=${PROOF_SECONDS:-900}
 missed=0
 cd "$root" || exit 2
 
-for tool in yosys sby yosys-abc; do
+for tool in yosys sby yosys-abc yices-smt2; do
   command -v $tool > /dev/null || { echo "MISSED: $tool not found"; exit 1; }
 done
 
@@ -32,38 +35,45 @@ patched_copy() {
   echo "$copy"
 }
 
-# prove NAME EXPECT TREE TOP CHECK FILE... : the check's proof_assert on TOP built from FILEs of TREE
+# prove NAME EXPECT TREE TOP CHECK FILE... : the check's proof_assert on TOP built from FILEs of TREE, with
+# the engines in $engines, sby options in $options, models of tests/mutants in $models and yosys commands
+# that reduce the model in $reduce
 prove() {
   local name=$1 want=$2 tree=$3 top=$4 check=$5
   shift 5
-  local job=$scratch/$name sources="" files="" start got
+  local job=$scratch/$name sources="" files="" model_names="" model_files="" start got
   rm -rf "$job" "$job.sby"
   for file in "$@"; do
     sources="$sources $(basename "$file")"
     files="$files$tree/$file"$'\n'
+  done
+  for model in proof_clock_gate.sv ${models:-}; do
+    model_names="$model_names $model"
+    model_files="$model_files$root/tests/mutants/$model"$'\n'
   done
   cat > "$job.sby" <<SBY
 [options]
 mode prove
 multiclock on
 aigsmt none
+${options:-}
 
 [engines]
-abc pdr
+${engines:-abc pdr}
 
 [script]
-read_slang --ignore-assertions --top $top -G CANDIDATES=8 csi_pkg.sv proof_clock_gate.sv$sources $(basename "$check")
+read_slang --ignore-assertions --top $top -G CANDIDATES=8 csi_pkg.sv$model_names$sources $(basename "$check")
 hierarchy -top $top
 proc
 flatten
 add -assume u_proof.proof_assume
 add -assert u_proof.proof_assert
 prep -top $top
+${reduce:-}
 
 [files]
 $tree/rtl/csi_pkg.sv
-$root/tests/mutants/proof_clock_gate.sv
-$files$root/$check
+$model_files$files$root/$check
 SBY
   start=$(date +%s)
   timeout "$limit" sby -f "$job.sby" > "$job.log" 2>&1
@@ -88,6 +98,48 @@ else
   missed=1
 fi
 prove 03_report_port_constant FAIL "$root" csi_report tests/mutants/proof_03.sv rtl/csi_report.sv
+
+# the proofs below are by k-induction, helped by the invariants that their checks assert, so abc pdr runs
+# beside it to find the counterexample of a bad input; the model keeps only what the assertion reads
+engines=$'smtbmc yices\nabc pdr'
+reduce="delete -output
+opt_clean"
+
+# mutant 99 (98 of the ECO revision): the last lane's fetch_half loaded at every edge of its clock
+options="depth 4"
+prove 99_lane_fetch_half PASS "$root" csi_projection tests/mutants/proof_99.sv rtl/csi_projection_lane.sv \
+  rtl/csi_projection.sv
+
+# bad input: a lane that moves the half it passes on while the next lane still reads it
+if copy=$(patched_copy tests/mutants/99_half_moves.patch); then
+  prove 99_half_moves FAIL "$copy" csi_projection tests/mutants/proof_99.sv rtl/csi_projection_lane.sv \
+    rtl/csi_projection.sv
+else
+  echo "MISSED: 99_half_moves could not be applied"
+  missed=1
+fi
+
+# mutant 108 (107 of the ECO revision): a point's first port written to free_slot_next
+# The ranking's power compares are cut free, so the proof holds for every choice they can make, and the
+# powers' multipliers leave the model.
+options="depth 6"
+models=proof_sram.sv
+reduce="cutpoint w:margin w:rank_power w:scan_power w:weak_power
+delete -output
+memory_map
+opt_clean
+splitcells
+splitnets -driver
+opt_clean"
+prove 108_ingest_first_slot PASS "$root" csi_ingest tests/mutants/proof_108.sv rtl/csi_ingest.sv
+
+# bad input: the first beat of a port written to the free slot as it was before the previous port's ranking
+if copy=$(patched_copy tests/mutants/108_slot_before_ranking.patch); then
+  prove 108_slot_before_ranking FAIL "$copy" csi_ingest tests/mutants/proof_108.sv rtl/csi_ingest.sv
+else
+  echo "MISSED: 108_slot_before_ranking could not be applied"
+  missed=1
+fi
 
 if [ $missed -ne 0 ]; then
   echo "MUTANT PROOFS: some expectation missed"
