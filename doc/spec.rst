@@ -890,36 +890,70 @@ P6:
      - nothing: the flags count only in P6, and every count is 0 until the
        end of the first pick's P6, which marks the first pick
 
-Worst setup slack of each stage's endpoints on the routed base layout (run
-R5's database, SS, ``flow/loop_slack.tcl``):
+Worst setup slack of each stage's endpoints at SS on the routed layouts of
+both revisions of run R13 (``make loop-slack`` and ``make eco-loop-slack``,
+which run ``flow/loop_slack.tcl`` with the router's extraction; the base
+column is the same as on run R5's database). The ECO's new registers and the
+eligibility flops behind its mask gates are listed on their own rows.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Endpoints
-     - Worst slack (ps)
+     - Endpoints, base
+     - Worst slack, base (ps)
+     - Endpoints, ECO
+     - Worst slack, ECO (ps)
    * - P1
+     - 368
+     - 48.2
      - 368
      - 48.2
    * - P2
      - 104
      - 62.7
+     - 104
+     - 63.0
    * - P3 (winner flags, pick gain)
      - 24
      - 93.4
+     - 24
+     - 93.2
    * - P3 (energy store inputs)
      - 1,056
      - 44.0
+     - 1,056
+     - 41.7
    * - P4
      - 516
      - 504.1
+     - 516
+     - 443.3
+   * - P4, budget left (new)
+     - none
+     - not applicable
+     - 8
+     - 55.3
    * - P5
      - 8
      - 302.6
+     - 8
+     - 280.3
+   * - P5, budget flags (new)
+     - none
+     - not applicable
+     - 8
+     - 123.4
    * - P6
      - 1,416
      - 39.1
+     - 1,416
+     - 39.1
+   * - P6, eligibility flops behind the mask gates
+     - 8
+     - 99.5
+     - 8
+     - 88.6
 
 The budget logic goes in P4 and P5, with hundreds of ps to spare. P6 gains
 one gate in front of each eligibility flop, about 20 ps against a worst
@@ -1020,6 +1054,44 @@ a stage on the routed base database (``make eco-layout``):
    does and stops at the limit; the layouts of runs R9 and R10 made four
    base flops SLVT and counted 400 cells, and that of run R11, with the
    chains balanced, had no late new register and counts 397 (397 added).
+
+The budget's worst path starts at ``cand_word[4]`` of point 0 in every ECO
+layout so far, and whether that flop must become SLVT depends on one slew
+buffer. After the first sizing on global routes both stages stood at about
+-135 ps on ``budget_left[1]``. The slew repair that follows then buffered 13
+nets in R10 and 14 in R11. In R11, and in R12 and R13 with the same DEF, one
+of them is ``load_slew14104``, a BUFx3 next to the flop, which takes the
+flop's 12 other loads (the base's logic, a scan input and the patch's seven
+gates) off its QN. The second sizing then started at -32.9 ps instead of
+-51.8 ps and ended at +10.2 ps, where R10's ended at -51.6 ps. On the final
+layouts at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Loads on the flop's QN
+     - Capacitance, slew at QN
+     - Flop
+     - Slack to ``budget_left[7]``
+   * - R10
+     - 13
+     - 16.1 fF, 176.4 ps
+     - SDFHx1, made SLVT by the stage
+     - +77.2 ps
+   * - R11 to R13
+     - 2 (the base's inverter and the buffer)
+     - 1.3 fF, 38.8 ps
+     - SDFHx1, RVT
+     - +143.5 ps
+
+Why the slew repair chose that net in R11 and not in R10 was not traced.
+Its input differs only in the global routes, since R11 routes the 120 scan
+nets of the chain balancing again with the patch's nets (751 nets against
+632), and the new cells are placed alike. A later ECO on this block should
+therefore keep the patch's loads on ``cand_word`` of every point behind a
+buffer placed next to the flop, as a step of its own, and not leave it to
+the slew repair.
 
 Sign-off of the ECO revision has its own configuration with the same
 limits, a frozen comparison against the base routed database (pins, pin
