@@ -158,6 +158,24 @@ Runs
      - incremental, 0
      - 0
      - 23,288 (sign-off), 397 cells
+   * - R13, base
+     - eb38658, c073002 (clean checkout)
+     - make release, released
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - as R5
+     - 0
+     - 23,221 (sign-off)
+   * - R13, ECO
+     - eb38658 and eco/, c073002 (clean checkout)
+     - make release, released
+     - +36.1 (sign-off)
+     - 0
+     - +5.6 (all modes and corners)
+     - incremental, 0
+     - 0
+     - 23,288 (sign-off), 397 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -189,3 +207,6 @@ with 30 checks, the RTL comparison included (``R11.rst``).
 R12 is ``make signoff`` from a clean checkout of the commit with R11's ECO
 stage: both revisions ended their whole sign-off SIGNOFF PASS with 30
 checks, on layouts identical to R10's base and R11's ECO (``R12.rst``).
+R13 is ``make release`` from a clean checkout of commit c073002, release
+1.0: both revisions ended their whole sign-off at the release bars in
+SIGNOFF PASS with 30 checks, on layouts identical to R12's (``R13.rst``).
