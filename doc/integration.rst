@@ -21,8 +21,9 @@ eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
 eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
-views of the clean run R12 (the ECO layout of 397 cells with balanced scan
-chains, the same DEF as run R11's, ``make eco-views``) carry these clock
+views of the clean runs R12 and R13, which are the same files (the ECO
+layout of 397 cells with balanced scan chains, the same DEF as run R11's,
+``make eco-views``), carry these clock
 tree paths at a 20 ps edge at the pin, the same in both modes:
 
 .. list-table::

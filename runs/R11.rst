@@ -72,7 +72,10 @@ no base flop made SLVT. After repair on global routes the stage read
 +10.2 ps of setup slack, against -51.6 ps in R10, and on the extracted
 wires no new register was late, so the SLVT step did nothing. The
 incremental routing redid 120 more nets than in R10; why the budget's
-paths came out faster was not analysed.
+paths came out faster was not analysed here. Run R13 read both layouts'
+budget paths: in this layout the slew repair put a buffer next to the flop
+of ``cand_word[4]`` of point 0, which took the patch's loads off its output
+(``R13.rst``, The budget's worst path).
 
 Sign-off
 --------

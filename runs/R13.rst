@@ -76,7 +76,9 @@ other md5 sums but the same content. ``strmcmp`` between R13's and R12's
 GDS reports no difference for either revision, and it reports the changed
 shape when one coordinate of a copy is altered. The files have the same
 size and the same records, and every byte that differs (2,360 in the base,
-2,384 in the ECO) lies in the date fields of a library or cell header.
+2,384 in the ECO) lies in the date fields of a library or cell header. The
+hand-off views (Liberty for each mode and corner, LEF, SDC, netlist and
+SPEF of both revisions) are the same files as R12's.
 
 The base revision
 -----------------
