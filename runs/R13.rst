@@ -6,8 +6,7 @@ What was run
 
 ``make release CPUS=0-11 THREADS=8 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--keep-going``
 in a fresh clone of commit c073002 with an empty build folder, from 02:40
-to the end of the ECO's routed-netlist comparison, which was still running when
-this record was first written. ``make release`` runs the steps of ``make signoff`` and makes
+to 06:38 (3 h 58 min). ``make release`` runs the steps of ``make signoff`` and makes
 both whole sign-off runs with ``--release`` (``build/release/csi_engine``
 and ``build/release/csi_engine_eco``). The thread count is R10's and R12's
 (8); the run had 12 cores, and cores 12 to 14 ran the reports and proofs
@@ -51,8 +50,8 @@ Wall time of each part
      - 20, 12, 19, 1, 103, 9, 10
      - PASS
    * - eco-trace-compare-netlist
-     - running
-     - not finished when this record was written
+     - 4,455
+     - PASS: 18 of 18 runs cycle-exact on the routed netlist
 
 Verdicts
 --------
@@ -61,7 +60,7 @@ Verdicts
 
    base:   SIGNOFF PASS csi_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    ECO:    SIGNOFF PASS csi_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   driver: not finished when this record was written
+   driver: MAKE RELEASE PASS: 29 steps passed
 
 Both reports carry ``"release": true``. Excerpts are
 ``R13_release_base.txt`` and ``R13_release_eco.txt``.
@@ -112,7 +111,9 @@ the floor plan check on the routed DEF (11 of 11, 140,684 nets routed, none
 above M7), the four-state check, equivalence with the synthesized patched RTL
 (EQUIVALENT, 101 s), and the cycle-exact comparison of the patched RTL with
 the pick bound over every run, budget runs included (6 cycles over 32,861
-picks and 1,324 subset starts).
+picks and 1,324 subset starts). The ECO's routed netlist was cycle-exact
+against the baseline in all 18 runs, budget runs included, and the pick
+bound held on its traces (6 cycles over 32,861 picks).
 
 Reports beside the run
 ----------------------
@@ -186,7 +187,11 @@ RTL leaves ``csi_projection_lane.sv``, ``csi_projection.sv`` and
 CI and documents
 ----------------
 
-CI passed on commit f167b54 in 3,648 s. The rendering check (``make
+CI passed on commit f167b54 in 3,648 s. CI now takes its core sets from
+the cores it may use. Run in a fresh clone of commit 6ff9727 under
+``taskset -c 12-14`` beside this run, it printed ``cores 3: flow on 12,13,
+mutants on 14``, and its steps up to ``eco-count-selftest`` passed, with the
+base DEF identical to R13's at eight threads on two cores. The rendering check (``make
 docs-check``) failed on the tree before commit c073002, on ``tools/README.rst``
 (a malformed table), on Sphinx-only roles in four documents, on port
 prefixes read as references and on a short title underline; after the
