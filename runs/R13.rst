@@ -188,10 +188,11 @@ CI and documents
 ----------------
 
 CI passed on commit f167b54 in 3,648 s. CI now takes its core sets from
-the cores it may use. Run in a fresh clone of commit 6ff9727 under
-``taskset -c 12-14`` beside this run, it printed ``cores 3: flow on 12,13,
-mutants on 14``, and its steps up to ``eco-count-selftest`` passed, with the
-base DEF identical to R13's at eight threads on two cores. The rendering check (``make
+the cores it may use. ``.ci/run`` in a fresh clone of commit 6ff9727 with
+an empty HOME, under ``taskset -c 12-14`` beside this run, printed ``cores
+3: flow on 12,13, mutants on 14`` and ended ``23 passed, 0 failed`` in 72
+min (05:28 to 06:40), with the base DEF identical to R13's at eight threads
+on two cores. The rendering check (``make
 docs-check``) failed on the tree before commit c073002, on ``tools/README.rst``
 (a malformed table), on Sphinx-only roles in four documents, on port
 prefixes read as references and on a short title underline; after the
@@ -203,8 +204,5 @@ What was not run
 
 No ``make target-slack`` or ``make loop-slack`` ran as a step of the
 release, since the release commit did not have them yet; they were run on
-its layouts as above. The full CI
-run (``.ci/run``) was not made on this machine for commit c073002; its
-steps that changed (``docs-check``, ``docs-check-selftest``,
-``gate-selftest``, ``check-floorplan``, ``eco-gate``) were run by hand
-and passed.
+its layouts as above. CI was run on commit 6ff9727, which holds
+c073002's changes, and not on c073002 itself.
