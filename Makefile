@@ -2,12 +2,25 @@ PYTHON = python3
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 include flow/settings.mk
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is one of $(GRADES), not '$(GRADE)')
+endif
+include flow/grade_$(GRADE).mk
 include tools/tools.mk
 .EXPORT_ALL_VARIABLES:
 
-BUILD_DIR ?= build/csi_engine
+BUILD_DIR ?= build/$(GRADE_NAME)
+# the core period in ps, read from the one constraint file that sets it, and in ns for the bench
+CORE_PERIOD_PS := $(shell sed -n 's/^ *set core_period \([0-9.]*\) *$$/\1/p' $(CORE_PERIOD_SDC))
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'print(round($(CORE_PERIOD_PS) / 1000, 6))')
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core period in $(CORE_PERIOD_SDC))
+endif
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES = constraints/csi_engine_func.sdc constraints/csi_engine_shift.sdc constraints/csi_engine_common.sdc
+# the grade's constraints: SDC_PREFIX_func.sdc and SDC_PREFIX_shift.sdc, and every file that they source
+SDC_PREFIX = constraints/$(GRADE_NAME)
+SDC_FILES = constraints/csi_engine_func.sdc constraints/csi_engine_shift.sdc constraints/csi_engine_common.sdc \
+    constraints/csi_engine_period.sdc $(GRADE_SDC_FILES)
 PIN = taskset -c $(CPUS)
 B = $(BUILD_DIR)
 S = $(B)/stamps
@@ -27,7 +40,7 @@ pdn: $(B)/3_pdn.odb
 place: $(B)/4_place.odb
 cts: $(B)/5_cts.odb
 route: $(B)/6_route.odb
-gds: $(B)/final/csi_engine.gds doc/layout.png doc/floorplan.png
+gds: $(B)/final/csi_engine.gds doc/layout$(GRADE_TAG).png doc/floorplan$(GRADE_TAG).png
 report: $(B)/reports/timing_func.txt $(B)/reports/timing_shift.txt
 
 # synthesis
@@ -37,12 +50,12 @@ $(S)/synth: FORCE
 $(B)/synth/csi_engine.v: $(S)/synth
 	@test -n "$(RTL_FILES)" || { echo "no RTL under rtl/"; exit 1; }
 	rm -rf $(B)/synth && mkdir -p $(B)/synth
-	$(call run,env SYNTH_DIR=$(B)/synth TOP=$(DESIGN) SDC_FILE=constraints/csi_engine_func.sdc $(SYNTH_RUN),1_synth)
+	$(call run,env SYNTH_DIR=$(B)/synth TOP=$(DESIGN) SDC_FILE=$(SDC_PREFIX)_func.sdc $(SYNTH_RUN),1_synth)
 	$(PYTHON) flow/cell_report.py $@ > $(B)/synth/cells.rpt
 	cat $(B)/synth/cells.rpt
 
 # floorplan: the outline and macro places come from the netlist
-FLOORPLAN_SETTINGS = FP_UTILIZATION FP_ASPECT FP_DIE_MARGIN FP_GRID_X FP_GRID_Y KEEPOUT_SIZE KEEPOUT_CENTER \
+FLOORPLAN_SETTINGS = FP_UTILIZATION FP_ASPECT FP_CORE_SIZE FP_DIE_MARGIN FP_GRID_X FP_GRID_Y KEEPOUT_SIZE KEEPOUT_CENTER \
     RAW_WEST_MARGIN RAW_CHANNEL RAW_STACK_GAP COEF_BAND ENERGY_BAND ENERGY_GAP ENERGY_CHANNEL MACRO_HALO \
     TAP_DISTANCE ROW_MIN_WIDTH PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 
@@ -74,7 +87,7 @@ $(B)/4_place.odb: $(S)/place
 
 # clock tree and timing repair
 $(S)/cts: $(B)/4_place.odb FORCE
-	$(call stamp,$< flow/common.tcl flow/scan.tcl flow/5_cts.tcl,CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN \
+	$(call stamp,$< flow/common.tcl flow/scan.tcl flow/5_cts.tcl flow/patch_loads.tcl,PATCH_LOAD_FLOPS PATCH_LOAD_BUFFER CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN \
 	    SLEW_MARGIN CTS_EXTRA_ARGS)
 
 $(B)/5_cts.odb: $(S)/cts
@@ -97,11 +110,11 @@ $(B)/final/csi_engine.gds: $(S)/gds
 	cp $(B)/6_route.def $(B)/final/csi_engine.def
 	$(call run,klayout -zz -r flow/7_gds.py -rd def_file=$(B)/final/csi_engine.def -rd out=$@,7_gds)
 
-doc/layout.png: $(B)/final/csi_engine.gds flow/picture.tcl
+doc/layout$(GRADE_TAG).png: $(B)/final/csi_engine.gds flow/picture.tcl
 	$(call run,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final/csi_engine.def PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=0.42 $(PICTURE_RUN) flow/picture.tcl,7_picture)
 
-doc/floorplan.png: $(B)/final/csi_engine.gds flow/floorplan_picture.py flow/flowlib.py
+doc/floorplan$(GRADE_TAG).png: $(B)/final/csi_engine.gds flow/floorplan_picture.py flow/flowlib.py
 	$(call run,env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/floorplan_picture.py \
 	    -rd def_file=$(B)/final/csi_engine.def -rd out=$@ -rd picture_width=900,7_floorplan_picture)
 
@@ -122,11 +135,12 @@ VIEWS = $(B)/views
 VIEW_MODES = func shift
 VIEW_CORNERS = SS TT FF
 VIEW_CONSTRAINTS = $(SDC_FILES:constraints/%=$(B)/view_constraints/%)
-VIEW_FILES = $(addprefix $(VIEWS)/csi_engine,.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) \
+VIEW_NAME = $(GRADE_NAME)
+VIEW_FILES = $(addprefix $(VIEWS)/$(VIEW_NAME),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc) \
     $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=_$(mode)_%.lib)))
 
 views: $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py $(VIEWS) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
+	$(PYTHON) scripts/check_views.py $(VIEWS) --name $(VIEW_NAME) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS)
 
 $(S)/views: FORCE
 	@mkdir -p $(VIEWS)
@@ -139,31 +153,31 @@ $(B)/view_constraints/%.sdc: constraints/%.sdc
 	sed '/^ *set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { echo "views: set_driving_cell left in $@"; rm $@; exit 1; }
 
-$(VIEWS)/csi_engine_%.lib: $(S)/views flow/8_views.tcl $(VIEW_CONSTRAINTS)
+$(VIEWS)/$(VIEW_NAME)_%.lib: $(S)/views flow/8_views.tcl $(VIEW_CONSTRAINTS)
 	$(call run,env VIEW=$* $(PNR_RUN) flow/8_views.tcl,8_views_$*)
 
-$(VIEWS)/csi_engine_%.sdc: $(S)/views flow/8_sdc.tcl $(VIEW_CONSTRAINTS)
+$(VIEWS)/$(VIEW_NAME)_%.sdc: $(S)/views flow/8_sdc.tcl $(VIEW_CONSTRAINTS)
 	$(call run,env VIEW_MODE=$* $(PNR_RUN) flow/8_sdc.tcl,8_sdc_$*)
 
-$(VIEWS)/csi_engine.lef: $(S)/views flow/8_abstract.tcl
+$(VIEWS)/$(VIEW_NAME).lef: $(S)/views flow/8_abstract.tcl
 	$(call run,$(PNR_RUN) flow/8_abstract.tcl,8_abstract)
 
-$(VIEWS)/csi_engine.v: $(S)/views scripts/write_netlist.tcl
+$(VIEWS)/$(VIEW_NAME).v: $(S)/views scripts/write_netlist.tcl
 	$(call run,env ROUTED_DB=$(B)/6_route.odb NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl,8_netlist)
 
-$(VIEWS)/csi_engine.gds: $(S)/views
+$(VIEWS)/$(VIEW_NAME).gds: $(S)/views
 	cp $(B)/final/csi_engine.gds $@
 
-$(VIEWS)/csi_engine.spef: $(S)/views
+$(VIEWS)/$(VIEW_NAME).spef: $(S)/views
 	cp $(B)/6_route.spef $@
 
 # the slow model in place of the fast one, which the check must reject
 views-selftest:
-	@test -s $(VIEWS)/csi_engine_func_SS.lib || { echo "views-selftest: run make views first"; exit 1; }
+	@test -s $(VIEWS)/$(VIEW_NAME)_func_SS.lib || { echo "views-selftest: run make views first"; exit 1; }
 	rm -rf $(B)/views_selftest && mkdir -p $(B)/views_selftest
 	for file in $(VIEW_FILES); do ln -s $$(realpath $$file) $(B)/views_selftest/; done
-	ln -sf $$(realpath $(VIEWS)/csi_engine_func_SS.lib) $(B)/views_selftest/csi_engine_func_FF.lib
-	@if $(PYTHON) scripts/check_views.py $(B)/views_selftest --modes $(VIEW_MODES) --corners $(VIEW_CORNERS); then \
+	ln -sf $$(realpath $(VIEWS)/$(VIEW_NAME)_func_SS.lib) $(B)/views_selftest/$(VIEW_NAME)_func_FF.lib
+	@if $(PYTHON) scripts/check_views.py $(B)/views_selftest --name $(VIEW_NAME) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS); then \
 	    echo "views-selftest FAIL: the check passed a fast model with the slow corner's arcs"; exit 1; \
 	else echo "views-selftest PASS: the check rejected the slow model as the fast one"; fi
 
@@ -184,13 +198,25 @@ target-slack:
 	        { tail -20 $(B)/logs/target_slack_$$mode.log; exit 1; }; \
 	    grep "^$$mode " $(B)/logs/target_slack_$$mode.log >> $(B)/reports/target_slack.txt; \
 	done
-	@test $$(wc -l < $(B)/reports/target_slack.txt) -eq 60 || \
-	    { echo "target-slack: expected 60 lines in $(B)/reports/target_slack.txt"; exit 1; }
+	@test $$(wc -l < $(B)/reports/target_slack.txt) -eq 78 || \
+	    { echo "target-slack: expected 78 lines in $(B)/reports/target_slack.txt"; exit 1; }
 	cat $(B)/reports/target_slack.txt
+
+# slack by class on the placed database, with ideal clocks: each pursuit stage, the units, the projection lanes
+# and energy stores, each clock and port group, for judging a change before the clock tree
+place-slack: $(B)/4_place.odb
+	@rm -f $(B)/reports/place_slack.txt
+	$(call run,env LOOP_DB=$(B)/4_place.odb LOOP_SPEF= $(PNR_RUN) flow/loop_slack.tcl,place_slack_loop)
+	$(call run,env MODE=func TARGET_DB=$(B)/4_place.odb TARGET_SPEF= $(PNR_RUN) flow/target_slack.tcl,place_slack_target)
+	$(call run,env UNIT_DB=$(B)/4_place.odb $(PNR_RUN) flow/unit_slack.tcl,place_slack_unit)
+	@grep -h "^stage\|^func \|^unit" $(B)/logs/place_slack_loop.log $(B)/logs/place_slack_target.log \
+	    $(B)/logs/place_slack_unit.log | tee $(B)/reports/place_slack.txt
+
+.PHONY: place-slack
 
 # checks
 early: $(B)/4_place.odb
-	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --early $(B)/4_place.def --out $(B)/signoff_early -j $(THREADS)
+	$(PIN) $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(B)/4_place.def --out $(B)/signoff_early -j $(THREADS)
 
 # the floorplan's items on the routed layout, whose routes the layer item reads
 check-floorplan: $(B)/6_route.odb

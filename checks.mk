@@ -28,7 +28,7 @@ scan-shift-selftest:
 CLOCK_CORNERS = SS TT FF
 .PHONY: clock-check clock-check-selftest
 
-$(CHECKS_DIR)/clocks/%.txt: $(B)/6_route.odb flow/clocks.tcl constraints/csi_engine_func.sdc
+$(CHECKS_DIR)/clocks/%.txt: $(B)/6_route.odb flow/clocks.tcl $(SDC_FILES)
 	@mkdir -p $(dir $@)
 	CLOCK_CORNER=$* CLOCK_DB=$(B)/6_route.odb CLOCK_SPEF=$(B)/6_route.spef THREADS=2 \
 	    $(PIN) $(PNR_RUN) flow/clocks.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }

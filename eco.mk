@@ -1,5 +1,5 @@
 # ECO revision: the joint coefficient budget, applied to a copy of the base sources
-ECO_DIR = build/eco
+ECO_DIR = build/eco$(GRADE_TAG)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/csi_budget.patch $(wildcard eco/csi_budget_bench.patch)
 ECO_COPY = rtl tb tests model scripts design.json verify.mk
@@ -8,13 +8,16 @@ ECO_COPY = rtl tb tests model scripts design.json verify.mk
 
 # the copy is made again when the list or content of its sources changes, whatever their dates
 $(ECO_DIR)/stamps/src: FORCE
-	$(call stamp,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null),ECO_PATCHES)
+	$(call stamp,$(ECO_PATCHES) $(CORE_PERIOD_SDC) $(shell git ls-files $(ECO_COPY) 2>/dev/null),ECO_PATCHES GRADE)
 
 $(ECO_SRC)/.applied: $(ECO_DIR)/stamps/src
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	git ls-files -z $(ECO_COPY) | xargs -0 cp --parents -t $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	if [ -d $(ECO_SRC)/tests/baseline_eco ]; then cp $(ECO_SRC)/tests/baseline_eco/*.trace $(ECO_SRC)/tests/baseline/; fi
+	if [ $(TRACE_BASELINE) != tests/baseline ]; then cp $(ECO_SRC)/$(TRACE_BASELINE)/*.trace $(ECO_SRC)/tests/baseline/; fi
+	if [ -d $(ECO_SRC)/$(ECO_BASELINE) ]; then cp $(ECO_SRC)/$(ECO_BASELINE)/*.trace $(ECO_SRC)/tests/baseline/; fi
+	if [ $(GRADE_DESIGN) != design.json ]; then $(PYTHON) scripts/grade_design.py $(ECO_SRC)/design.json \
+	    --period-sdc $(CORE_PERIOD_SDC) --flow-sdc $(SDC_PREFIX)_func.sdc --out $(ECO_SRC)/design.json; fi
 	touch $@
 
 eco-src: $(ECO_SRC)/.applied
@@ -77,7 +80,7 @@ eco-layout: $(ECO_B)/6_route.odb
 
 # equivalence of the ECO layout with the patched RTL's own synthesis, which the synthesis proves against
 # that RTL; the layout is the base's netlist with the patch, so the synthesis stages give it no hints
-ECO_CHECKS = build/checks/eco
+ECO_CHECKS = build/checks/eco$(GRADE_TAG)
 
 eco-equiv:
 	@test -f $(ECO_B)/6_route.odb || { echo "eco-equiv: no ECO layout in $(ECO_B)"; exit 1; }
@@ -120,13 +123,13 @@ $(ECO_B)/final/csi_engine.gds: $(ECO_B)/6_route.odb flow/7_gds.py
 eco-gds: $(ECO_B)/final/csi_engine.gds
 
 # where the ECO's cells went: added, resized and moved cells marked on the routed ECO layout
-doc/eco_cells.png: $(ECO_B)/final/csi_engine.gds flow/eco_picture.py flow/flowlib.py
+doc/eco_cells$(GRADE_TAG).png: $(ECO_B)/final/csi_engine.gds flow/eco_picture.py flow/flowlib.py
 	env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/eco_picture.py -rd base_def=$(B)/6_route.def \
 	    -rd eco_def=$(ECO_B)/6_route.def -rd out=$@ -rd picture_width=900 > $(ECO_B)/logs/eco_picture.log 2>&1 \
 	    || { tail -20 $(ECO_B)/logs/eco_picture.log; exit 1; }
 	tail -1 $(ECO_B)/logs/eco_picture.log
 
-eco-picture: doc/eco_cells.png
+eco-picture: doc/eco_cells$(GRADE_TAG).png
 
 .PHONY: eco-gds eco-picture
 
@@ -211,11 +214,11 @@ eco-views:
 ECO_SIGNOFF_RECORD =
 
 eco-signoff-run: $(ECO_DESIGN)
-	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
+	$(PIN) $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    $(ECO_SIGNOFF_RECORD) $(SIGNOFF_RUN_FLAGS)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
-SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout eco-count eco-gate eco-gds eco-design eco-views eco-target-slack eco-loop-slack eco-signoff-run eco-clock-check \
+SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout $(GRADE_ECO_STEPS) eco-count eco-gate eco-gds eco-design eco-views eco-target-slack eco-loop-slack eco-signoff-run eco-clock-check \
     eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 
@@ -223,6 +226,6 @@ SIGNOFF_VERDICT_STEPS += eco-signoff-run
 
 # the ECO revision's bench under the sign-off command, as CI runs it
 eco-bench: $(ECO_DESIGN)
-	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine_eco.toml --only lock,design,bench --out build/signoff_eco_bench
+	$(PIN) $(SIGNOFF_RUN) $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_eco_bench$(GRADE_TAG)
 
 .PHONY: eco-bench

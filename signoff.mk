@@ -1,12 +1,14 @@
-SIGNOFF_CONFIG = signoff/csi_engine.toml
-SIGNOFF_OUT = build/signoff/csi_engine
-ECO_SIGNOFF_OUT = build/signoff/csi_engine_eco
+SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+ECO_SIGNOFF_CONFIG = signoff/$(GRADE_NAME)_eco.toml
+SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
+ECO_SIGNOFF_OUT = build/signoff/$(GRADE_NAME)_eco
+RELEASE_DIR = build/release$(GRADE_TAG)
 # flags of both whole sign-off runs; make release gives --release
 SIGNOFF_RUN_FLAGS =
 SIGNOFF_JOBS = $(THREADS)
 
 # steps of make signoff in order, each a make target
-SIGNOFF_STEPS = flow views target-slack loop-slack signoff-run clock-check scan-shift gate check-floorplan xcheck equiv trace-compare \
+SIGNOFF_STEPS = $(GRADE_STEPS) flow views target-slack loop-slack signoff-run clock-check scan-shift gate check-floorplan xcheck equiv trace-compare \
     trace-compare-routed pick-bound
 SIGNOFF_VERDICT_STEPS = signoff-run
 
@@ -18,25 +20,49 @@ SIGNOFF_FLAGS =
 .PHONY: signoff release signoff-run trace-compare-routed
 
 signoff:
-	$(PYTHON) scripts/make_signoff.py --cpus $(CPUS) --summary build/signoff/summary.txt --logs build/signoff/logs \
-	    $(foreach step,$(SIGNOFF_VERDICT_STEPS),--verdict $(step)) \
-	    --set CPUS=$(CPUS) --set THREADS=$(THREADS) --set SIGNOFF_JOBS=$(SIGNOFF_JOBS) --set TRACE_JOBS=$(THREADS) \
+	$(PYTHON) scripts/make_signoff.py --cpus $(CPUS) --summary build/signoff/summary$(GRADE_TAG).txt \
+	    --logs build/signoff/logs$(GRADE_TAG) $(foreach step,$(SIGNOFF_VERDICT_STEPS),--verdict $(step)) \
+	    --set GRADE=$(GRADE) --set CPUS=$(CPUS) --set THREADS=$(THREADS) --set SIGNOFF_JOBS=$(SIGNOFF_JOBS) --set TRACE_JOBS=$(THREADS) \
 	    $(SIGNOFF_FLAGS) $(SIGNOFF_STEPS) $(foreach part,$(SIGNOFF_WITH),$(part): $(SIGNOFF_STEPS_$(part)))
 
 # the steps of make signoff with both whole sign-off runs at the release bars, each in a folder of its own
 release:
-	$(PYTHON) scripts/make_signoff.py --cpus $(CPUS) --title "MAKE RELEASE" --summary build/release/summary.txt \
-	    --logs build/release/logs $(foreach step,$(SIGNOFF_VERDICT_STEPS),--verdict $(step)) \
-	    --set CPUS=$(CPUS) --set THREADS=$(THREADS) --set SIGNOFF_JOBS=$(SIGNOFF_JOBS) --set TRACE_JOBS=$(THREADS) \
-	    --set SIGNOFF_RUN_FLAGS=--release --set SIGNOFF_OUT=build/release/csi_engine \
-	    --set ECO_SIGNOFF_OUT=build/release/csi_engine_eco \
+	$(PYTHON) scripts/make_signoff.py --cpus $(CPUS) --title "MAKE RELEASE" --summary $(RELEASE_DIR)/summary.txt \
+	    --logs $(RELEASE_DIR)/logs $(foreach step,$(SIGNOFF_VERDICT_STEPS),--verdict $(step)) \
+	    --set GRADE=$(GRADE) --set CPUS=$(CPUS) --set THREADS=$(THREADS) --set SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	    --set TRACE_JOBS=$(THREADS) --set SIGNOFF_RUN_FLAGS=--release --set SIGNOFF_OUT=$(RELEASE_DIR)/$(GRADE_NAME) \
+	    --set ECO_SIGNOFF_OUT=$(RELEASE_DIR)/$(GRADE_NAME)_eco \
 	    $(SIGNOFF_FLAGS) $(SIGNOFF_STEPS) $(foreach part,$(SIGNOFF_WITH),$(part): $(SIGNOFF_STEPS_$(part)))
 
 # the whole sign-off of the routed layout, not recorded
-signoff-run:
+signoff-run: $(GRADE_DESIGN)
 	$(PIN) $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 # the cycle-exact comparison on the netlist that make views writes from the routed layout
 trace-compare-routed:
-	@test -s $(VIEWS)/csi_engine.v || { echo "trace-compare-routed: no netlist in $(VIEWS), run make views"; exit 1; }
-	$(MAKE) trace-compare-netlist NETLIST=$(VIEWS)/csi_engine.v
+	@test -s $(VIEWS)/$(VIEW_NAME).v || { echo "trace-compare-routed: no netlist in $(VIEWS), run make views"; exit 1; }
+	$(MAKE) trace-compare-netlist NETLIST=$(VIEWS)/$(VIEW_NAME).v
+
+# Release 1.0's layouts of the 1,120 MHz grade: its base and ECO DEFs must stay the files that it shipped.
+RELEASE_1_0_DEFS = signoff/release_1.0_defs.md5
+
+release-defs:
+	md5sum -c $(RELEASE_1_0_DEFS)
+
+# a copy of the sums with one digit changed, which the check must reject
+release-defs-selftest:
+	@mkdir -p build/verify
+	sed '1s/^./0/;1s/^00/01/' $(RELEASE_1_0_DEFS) > build/verify/bad_release_defs.md5
+	@if md5sum -c build/verify/bad_release_defs.md5; then \
+	    echo "release-defs-selftest FAIL: the check passed a changed sum"; exit 1; \
+	else echo "release-defs-selftest PASS: the check rejected a changed sum"; fi
+
+# The 1,200 MHz grade keeps release 1.0's outline and pins, which its sign-off compares with the 1,120 MHz base
+# layout (built here first, and checked against release 1.0's sums); the 1,120 MHz grade checks its own sums
+# once its layouts are built.
+grade-reference:
+	$(MAKE) --no-print-directory GRADE=1120 BUILD_DIR=build/csi_engine flow
+	md5sum -c --ignore-missing $(RELEASE_1_0_DEFS) | grep -q 'csi_engine/6_route.def: OK' || \
+	    { md5sum -c --ignore-missing $(RELEASE_1_0_DEFS); echo "grade-reference: the 1,120 MHz base DEF is not release 1.0's"; exit 1; }
+
+.PHONY: release-defs release-defs-selftest grade-reference

@@ -20,8 +20,8 @@ cases-check:
 	diff -r -q $(V)/cases_eco tests/cases_eco
 
 # the testbench on the RTL, under sign-off's own bench check
-bench:
-	$(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench --out build/signoff_bench
+bench: $(GRADE_DESIGN)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench$(GRADE_TAG)
 
 mutants:
 	$(PIN) $(SIGNOFF_RUN) signoff/csi_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff_mutants -j 4
@@ -35,12 +35,25 @@ xcheck:
 	grep -q "XCHECK PASS" $(V)/xcheck.log
 
 # cycle-exact comparison with the baseline, and the pick bound
-trace-compare:
-	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace
+# the grade's design file: design.json itself at 1,120 MHz, a copy at the grade's period otherwise
+ifneq ($(GRADE_DESIGN),design.json)
+$(GRADE_DESIGN): design.json $(CORE_PERIOD_SDC) scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py design.json --period-sdc $(CORE_PERIOD_SDC) --flow-sdc $(SDC_PREFIX)_func.sdc --out $@
+endif
 
-trace-compare-netlist:
+grade-design: $(GRADE_DESIGN)
+
+.PHONY: grade-design
+
+TRACE = --design $(GRADE_DESIGN) --baseline $(TRACE_BASELINE)
+
+trace-compare: $(GRADE_DESIGN)
+	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py compare $(TRACE) --build $(V)/trace$(GRADE_TAG)
+
+trace-compare-netlist: $(GRADE_DESIGN)
 	@test -n "$(NETLIST)" || { echo "trace-compare-netlist: set NETLIST to a netlist"; exit 1; }
-	SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare --build $(V)/trace --netlist $(NETLIST) \
+	SIM="$(SIM_RUN)" $(PIN) $(PYTHON) scripts/trace_regression.py compare $(TRACE) --build $(V)/trace$(GRADE_TAG) \
+	    --netlist $(NETLIST) \
 	    --jobs $(TRACE_JOBS)
 
 # a copy of the baseline with one report word a cycle late, which the comparison must reject
@@ -64,8 +77,8 @@ mutant-tests:
 mutant-proofs:
 	$(PIN) bash tests/mutants/proofs.sh $(V)/mutant_proofs
 
-pick-bound:
-	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --build $(V)/trace
+pick-bound: $(GRADE_DESIGN)
+	SIM="$(SIM_RUN)" $(PYTHON) scripts/trace_regression.py bound --design $(GRADE_DESIGN) --build $(V)/trace$(GRADE_TAG)
 
 # copies of one baseline trace in which one pick takes seven cycles, which the bound must reject: the 2nd
 # pick of a report, the 13th (a place where the split by timing used to hide it) and the last pick of a

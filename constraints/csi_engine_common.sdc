@@ -13,9 +13,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # clock domain crossings
 # Every signal from clk_core to clk_ctrl passes a two-flop synchronizer or is a transfer register that the
 # synchronized request qualifies, so only its latency matters. It is bounded to one core period.
-set_max_delay 892.857 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
 # The same holds from clk_ctrl to clk_core.
-set_max_delay 892.857 -ignore_clock_latency -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ctrl] -to [get_clocks clk_core]
 # Hold between the two asynchronous clocks has no meaning, as the synchronizers absorb any arrival.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
 # The same holds from clk_ctrl to clk_core.

@@ -1,4 +1,5 @@
-create_clock -name clk_core -period 892.857 [get_ports clk_core]
+source [file join [file dirname [info script]] csi_engine_period.sdc]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_ctrl -period 4000 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -17,7 +18,7 @@ source [file join [file dirname [info script]] csi_engine_common.sdc]
 # reset inputs
 # Both resets are asynchronous to every clock and enter through their own two-flop synchronizer, so they
 # get the same one-period bound as the crossings and no hold check.
-set_max_delay 892.857 -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ctrl_n}]
 # no hold check on the asynchronous reset inputs
 set_false_path -hold -from [get_ports {rst_core_n rst_ctrl_n}]
 

@@ -1,3 +1,5 @@
+# the core period, which bounds the crossings in the common constraints
+source [file join [file dirname [info script]] csi_engine_period.sdc]
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 create_clock -name clk_ctrl -period 10000 [get_ports clk_ctrl]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_ctrl}]

@@ -39,6 +39,12 @@ foreach corner {ss ff} {
     puts [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk_core $corner]]
 }
 
+# buffers at the registers whose outputs the ECO's patch loads, before repair sizes around them
+source flow/patch_loads.tcl
+if {[add_patch_load_buffers]} {
+    estimate_parasitics -placement
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN)

@@ -6,4 +6,4 @@ read_db $build/6_route.odb
 foreach obstruction [[ord::get_db_block] getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
-write_abstract_lef $build/views/csi_engine.lef
+write_abstract_lef $build/views/$::env(VIEW_NAME).lef

@@ -21,5 +21,5 @@ read_db $build/6_route.odb
 read_spef $build/6_route.spef
 
 set ::clock_tree_built 1
-read_sdc $build/view_constraints/csi_engine_$mode.sdc
-write_sdc $build/views/csi_engine_$mode.sdc
+read_sdc $build/view_constraints/[file tail $::env(SDC_PREFIX)]_$mode.sdc
+write_sdc $build/views/$::env(VIEW_NAME)_$mode.sdc

@@ -16,6 +16,6 @@ foreach macro [regexp -all -inline {\S+} $::env(MACROS)] {
 read_db $build/6_route.odb
 read_spef $build/6_route.spef
 
-read_sdc $build/view_constraints/csi_engine_$mode.sdc
+read_sdc $build/view_constraints/[file tail $::env(SDC_PREFIX)]_$mode.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name csi_engine_${mode}_$corner $build/views/csi_engine_${mode}_$corner.lib
+write_timing_model -library_name $::env(VIEW_NAME)_${mode}_$corner $build/views/$::env(VIEW_NAME)_${mode}_$corner.lib

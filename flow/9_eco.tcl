@@ -73,7 +73,18 @@ proc resolve {reference} {
             if {$net eq "NULL" || $net eq ""} { set net [odb::dbNet_create $block $value] }
             return $net
         }
-        q:* { return [pin_net $value QN] }
+        q:* {
+            # a buffer that the base flow put at the register for the patch's loads takes them
+            # (flow/patch_loads.tcl); a base without one gives the register's own net
+            set net [pin_net $value QN]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [string match patch_loads_* [$load getName]]} {
+                    return [[$load findITerm Y] getNet]
+                }
+            }
+            return $net
+        }
         port:* {
             # an input port reaches logic only through its input buffer, as sign-off requires; hold repair
             # may have made that buffer a hold buffer (HB*), as at rst_core_n

@@ -14,7 +14,7 @@ foreach macro [regexp -all -inline {\S+} $::env(MACROS)] {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $::env(CLOCK_DB)
-read_sdc constraints/csi_engine_func.sdc
+read_sdc $::env(SDC_PREFIX)_func.sdc
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
 } else {

@@ -36,7 +36,7 @@ proc read_physical_libraries {} {
 # shift paths through SI. The scan inputs lose their mission-mode false path and get the tester's
 # ten-cycle window instead, as in the shift mode, so that hold into the first flop of each chain is repaired.
 proc read_constraints {} {
-    read_sdc constraints/csi_engine_func.sdc
+    read_sdc $::env(SDC_PREFIX)_func.sdc
     unset_case_analysis [get_ports {scan_en scan_mode}]
     unset_path_exceptions -from [get_ports scan_in*]
     # In the shift mode the reset ports are timed inputs, so their hold into the synchronizers is repaired too.

@@ -66,6 +66,13 @@ def derive(settings, counts, sizes):
     height = min(candidates, key=lambda value: abs(
         (cell_area + scan_growth + macro_area) / (value * snap_up(aspect * value, grid_x) - keepout_area) - utilization))
     width = snap_up(aspect * height, grid_x)
+    # a grade that keeps another grade's outline gives its core size, which then stands for the derived one
+    fixed = numbers(settings.get("FP_CORE_SIZE", ""))
+    if fixed:
+        notes.append(f"core fixed at {fixed[0]} x {fixed[1]} um by FP_CORE_SIZE, in place of {width:.2f} x {height:.2f} um")
+        width, height = fixed
+        if height < least_height:
+            sys.exit(f"floorplan: FP_CORE_SIZE height {height} is below the stacked raw buffers' {least_height:.2f} um")
 
     placements = []
 

@@ -3,9 +3,16 @@ set ::clock_tree_built 1
 set db_file [expr {[info exists ::env(LOOP_DB)] ? $::env(LOOP_DB) : "$build/6_route.odb"}]
 set spef_file [expr {[info exists ::env(LOOP_SPEF)] ? $::env(LOOP_SPEF) : "$build/6_route.spef"}]
 read_db $db_file
-read_sdc constraints/csi_engine_func.sdc
+# An empty LOOP_SPEF times a placed database: ideal clocks and wires estimated from the placement.
+set placed [expr {$spef_file eq ""}]
+set ::clock_tree_built [expr {!$placed}]
+read_sdc $::env(SDC_PREFIX)_func.sdc
 source $platform/setRC.tcl
-read_spef $spef_file
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 
 # endpoints of each pursuit stage
 set point u_pursuit.g_point*.u_point

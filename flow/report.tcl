@@ -2,7 +2,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 set mode $::env(MODE)
 read_db $build/6_route.odb
-read_sdc constraints/csi_engine_$mode.sdc
+read_sdc $::env(SDC_PREFIX)_$mode.sdc
 source $platform/setRC.tcl
 read_spef $build/6_route.spef
 report_worst_slack -max -digits 1

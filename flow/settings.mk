@@ -1,4 +1,8 @@
 DESIGN = csi_engine
+# the grade: 1120, release 1.0's 1,120 MHz grade and the default, or 1200; flow/grade_<grade>.mk holds what
+# differs between them
+GRADE = 1120
+GRADES = 1120 1200
 CANDIDATES := $(shell sed -n 's/.*parameter int CANDIDATES = \([0-9]*\).*/\1/p' rtl/csi_engine.sv)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
@@ -15,6 +19,8 @@ DONT_USE_EXCEPT = HB*xp67_ASAP7*
 FP_UTILIZATION = 0.62
 FP_UTILIZATION_MAX = 0.75
 FP_ASPECT = 2.0
+# a core size that stands for the one derived from the utilization, for a grade that keeps an outline
+FP_CORE_SIZE =
 FP_DIE_MARGIN = 2.16
 FP_GRID_X = 0.432
 FP_GRID_Y = 2.16
@@ -52,6 +58,10 @@ CTS_MAX_SKEW = 30
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# registers whose outputs the ECO's patch loads, each given a buffer for those loads after the tree
+# (flow/patch_loads.tcl), and that buffer's cell
+PATCH_LOAD_FLOPS =
+PATCH_LOAD_BUFFER = BUFx3_ASAP7_75t_R
 HOLD_MARGIN = 6
 SETUP_MARGIN = 0
 SLEW_MARGIN = 10

@@ -4,9 +4,16 @@ set mode $::env(MODE)
 set db_file [expr {[info exists ::env(TARGET_DB)] ? $::env(TARGET_DB) : "$build/6_route.odb"}]
 set spef_file [expr {[info exists ::env(TARGET_SPEF)] ? $::env(TARGET_SPEF) : "$build/6_route.spef"}]
 read_db $db_file
-read_sdc constraints/csi_engine_$mode.sdc
+# An empty TARGET_SPEF times a placed database: ideal clocks and wires estimated from the placement.
+set placed [expr {$spef_file eq ""}]
+set ::clock_tree_built [expr {!$placed}]
+read_sdc $::env(SDC_PREFIX)_$mode.sdc
 source $platform/setRC.tcl
-read_spef $spef_file
+if {$placed} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef_file
+}
 
 # worst slack of the paths that the arguments select, setup at SS and hold at FF and SS
 proc worst {label args} {
@@ -43,3 +50,11 @@ foreach {label ports} $groups {
         worst $label -to [get_ports $ports]
     }
 }
+
+# the scan shift paths proper, register to scan input (SI) of the next flop of a chain, apart from the
+# crossings; in the functional mode scan_en holds SI out, so these report none
+set scan_pins [get_pins -quiet -of_objects [get_cells -quiet *] -filter "lib_pin_name == SI"]
+worst scan_si -from [all_registers -clock_pins] -to $scan_pins
+# the crossings, under their set_max_delay of one core period
+worst crossings -from [get_clocks clk_core] -to [get_clocks clk_ctrl]
+worst crossings_back -from [get_clocks clk_ctrl] -to [get_clocks clk_core]

@@ -119,19 +119,20 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True, help="slowest first")
     parser.add_argument("--transition", type=float, default=20.0, help="ps at the clock pin")
     parser.add_argument("--load", type=float, default=5.0, help="fF at each output")
+    parser.add_argument("--name", default="csi_engine", help="the views' file name stem, the grade's")
     args = parser.parse_args()
 
     folder = Path(args.views)
-    names = ["csi_engine.gds", "csi_engine.lef", "csi_engine.v", "csi_engine.spef"]
-    names += [f"csi_engine_{mode}.sdc" for mode in args.modes]
-    names += [f"csi_engine_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners]
+    names = [f"{args.name}{kind}" for kind in (".gds", ".lef", ".v", ".spef")]
+    names += [f"{args.name}_{mode}.sdc" for mode in args.modes]
+    names += [f"{args.name}_{mode}_{corner}.lib" for mode in args.modes for corner in args.corners]
     failures = []
     for name in names:
         path = folder / name
         if not path.is_file() or path.stat().st_size == 0:
             failures.append(f"{name} missing or empty")
     for mode in args.modes:
-        path = folder / f"csi_engine_{mode}.sdc"
+        path = folder / f"{args.name}_{mode}.sdc"
         if path.is_file() and "set_driving_cell" in path.read_text():
             failures.append(f"{path.name} has set_driving_cell")
     if failures:
@@ -145,7 +146,7 @@ def main():
         delays = {}
         periods = {}
         for corner in args.corners:
-            path = folder / f"csi_engine_{mode}_{corner}.lib"
+            path = folder / f"{args.name}_{mode}_{corner}.lib"
             try:
                 model = Model(path)
                 for name, clock, early, timing in model.arcs("rising_edge"):

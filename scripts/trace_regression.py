@@ -318,6 +318,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["record", "compare", "bound"])
     parser.add_argument("--baseline", default="tests/baseline")
+    parser.add_argument("--design", default="design.json",
+                        help="design file whose bench runs and first clock's period are simulated (a grade's own)")
     parser.add_argument("--netlist")
     parser.add_argument("--build", default="build/trace")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -328,7 +330,7 @@ def main():
     parser.add_argument("--commit", help="record: commit named in the header (default HEAD)")
     args = parser.parse_args()
     os.chdir(ROOT)
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(args.design).read_text())
     if args.traces:
         if args.mode != "bound":
             fail("--traces goes with bound only")
