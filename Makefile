@@ -57,10 +57,10 @@ $(B)/synth/csi_engine.v: $(S)/synth
 # floorplan: the outline and macro places come from the netlist
 FLOORPLAN_SETTINGS = FP_UTILIZATION FP_ASPECT FP_CORE_SIZE FP_DIE_MARGIN FP_GRID_X FP_GRID_Y KEEPOUT_SIZE KEEPOUT_CENTER \
     RAW_WEST_MARGIN RAW_CHANNEL RAW_STACK_GAP COEF_BAND ENERGY_BAND ENERGY_GAP ENERGY_CHANNEL MACRO_HALO \
-    TAP_DISTANCE ROW_MIN_WIDTH PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+    TAP_DISTANCE ROW_MIN_WIDTH PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_PLACES
 
 $(S)/floorplan: $(B)/synth/csi_engine.v FORCE
-	$(call stamp,$< flow/floorplan.py flow/flowlib.py flow/2_floorplan.tcl flow/common.tcl,$(FLOORPLAN_SETTINGS))
+	$(call stamp,$< flow/floorplan.py flow/flowlib.py flow/2_floorplan.tcl flow/common.tcl $(PIN_PLACES),$(FLOORPLAN_SETTINGS))
 
 $(B)/2_floorplan.odb: $(S)/floorplan
 	mkdir -p $(B)/floorplan $(B)/logs
@@ -96,7 +96,7 @@ $(B)/5_cts.odb: $(S)/cts
 # routing
 $(S)/route: $(B)/5_cts.odb FORCE
 	$(call stamp,$< flow/common.tcl flow/6_route.tcl,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-	    ROUTE_ADJUSTMENT ROUTE_SETUP_GATE FILL_CELLS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN)
+	    ROUTE_ADJUSTMENT ROUTE_SETUP_GATE FILL_CELLS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN EXTRACTED_HOLD_MARGIN)
 
 $(B)/6_route.odb: $(S)/route
 	$(call run,$(PNR_RUN) flow/6_route.tcl,6_route)

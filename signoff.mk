@@ -66,3 +66,10 @@ grade-reference:
 	    { md5sum -c --ignore-missing $(RELEASE_1_0_DEFS); echo "grade-reference: the 1,120 MHz base DEF is not release 1.0's"; exit 1; }
 
 .PHONY: release-defs release-defs-selftest grade-reference
+
+# sign-off's frozen check alone, for CI: at 1,200 MHz the pins, their order and the outline against the
+# 1,120 MHz base layout
+grade-frozen: $(GRADE_DESIGN)
+	$(PIN) $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only frozen --out build/signoff_frozen$(GRADE_TAG)
+
+.PHONY: grade-frozen

@@ -29,10 +29,10 @@ mutants:
 # four-state run from unknown flops: no control output may stay unknown after reset
 xcheck:
 	mkdir -p $(V)
-	printf '%s\n' $(SIM_SOURCES) tests/xcheck/csi_xcheck_tb.sv > $(V)/xcheck.f
-	$(SIM_RUN) -f $(V)/xcheck.f --top csi_xcheck_tb > $(V)/xcheck.log 2>&1 || { tail -5 $(V)/xcheck.log; exit 1; }
-	tail -1 $(V)/xcheck.log
-	grep -q "XCHECK PASS" $(V)/xcheck.log
+	printf '%s\n' $(SIM_SOURCES) tests/xcheck/csi_xcheck_tb.sv > $(V)/xcheck$(GRADE_TAG).f
+	$(SIM_RUN) -f $(V)/xcheck$(GRADE_TAG).f --top csi_xcheck_tb $(XCHECK_ARGS) > $(V)/xcheck$(GRADE_TAG).log 2>&1 || { tail -5 $(V)/xcheck$(GRADE_TAG).log; exit 1; }
+	tail -1 $(V)/xcheck$(GRADE_TAG).log
+	grep -q "XCHECK PASS" $(V)/xcheck$(GRADE_TAG).log
 
 # cycle-exact comparison with the baseline, and the pick bound
 # the grade's design file: design.json itself at 1,120 MHz, a copy at the grade's period otherwise

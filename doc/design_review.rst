@@ -303,3 +303,86 @@ extended model found one more fault (E8).
        which holds every other register of the group, and the flags count
        only in P6.
      - runs budget_bind (cases late_*) and budget_throughput
+
+Review of the 1,200 MHz grade
+-----------------------------
+
+The plan of the 1,200 MHz grade (`spec.rst <spec.rst>`__, section "The
+1,200 MHz grade") was read against the requirements of the grade before
+its work began. The findings keep the numbers 11 to 15 of that review; the
+prefix G sets them apart from the first review's rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 30 24
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G11
+     - high
+     - The planned limits gave the stream ports their share of the period
+       (336 ps and 415.3 ps at 833.3 ps) instead of the specification's
+       360 ps and 445 ps. rpt_tready, with 27.3 ps at 1,120 MHz, would show
+       -2.5 ps instead of -32.2 ps and sign off 30 ps short at the real
+       interface.
+     - The budgets stay 360, 445 and 1,800 ps in absolute terms in the
+       grade's limits and constraints (the grade's constraint files set only
+       the period).
+     - sign-off's port budget items on the 1,200 MHz layouts; ``make
+       target-slack GRADE=1200`` (est\_, rpt_tready on its own line, rpt\_
+       outputs, reg\_, scan\_)
+   * - G12
+     - high
+     - An RTL change justified by a 1,200 MHz report would rebuild the
+       1,120 MHz grade's base and invalidate the shipped ECO layout (397 of
+       400 cells), which is frozen against that base.
+     - Both grades keep release 1.0's RTL; a change that the faster grade
+       needs would be a patch applied to a copy, as the ECO is. None was
+       needed (runs R14 to R17). The 1,120 MHz layouts stay release 1.0's
+       files.
+     - ``release-defs``, a step of make signoff and of CI, compares both
+       1,120 MHz DEFs with release 1.0's sums and rejects a changed sum
+       (``release-defs-selftest``); the 1,200 MHz sign-off's grade-reference
+       step rebuilds the 1,120 MHz base and checks its sum
+   * - G13
+     - high
+     - The ECO's budget register in P4 goes from +55.3 ps to about -4 ps and
+       the ECO's P3 store inputs from +41.7 to about -18 ps, with 3 cells of
+       the 400 left. Planned skew that clocks P4 registers early would also
+       take from budget registers on the same leaves.
+     - The buffer that takes the patch's loads off ``cand_word[4]`` is a
+       step of the base flow (``flow/patch_loads.tcl``); the grade plans no
+       skew, so no leaf of a budget register has any; a trial ECO, timed and
+       counted, came before the base was frozen.
+     - the trial ECO of run R17 (cells, loop-slack of the ECO layout); the
+       ECO's count, loop-slack and whole sign-off on the 1,200 MHz layout
+   * - G14
+     - high
+     - The locked baselines hold at 892.857 ps only. At 833.333 ps a clk_ctrl
+       cycle is 4.80 core cycles, not 4.48, so commits, register polls and
+       resets land on other core cycles, and a correct 1,200 MHz netlist
+       fails the comparison.
+     - The grade's baselines (``tests/baseline_1200``,
+       ``tests/baseline_eco_1200``) are the locked bench at 833.333 ps on
+       release 1.0's RTL, both revisions, committed first on their own
+       (commit d15a2d7); the 1,120 MHz grade keeps its baselines.
+     - ``make trace-compare GRADE=1200`` (the RTL today, cycle-exact with
+       the baselines regenerated from release 1.0's RTL); the comparisons
+       of the grade's routed netlists in make signoff
+   * - G15
+     - medium
+     - The crossings and reset inputs were bounded by set_max_delay 892.857,
+       and the skew and insertion budgets were 89 and 450 ps; none moved
+       with the period, and the limits had no bound on set_max_delay.
+       Closing P3 and P6 by skew alone needs about 46 ps of spread.
+     - The constraints take every one-period bound from the grade's period
+       (``constraints/csi_engine_1200.sdc``); the clock check holds 83 ps of
+       skew and 416 ps of insertion at 1,200 MHz; the reset minimum is 77
+       core cycles at 1.2 GHz. The grade closes without planned skew.
+     - sign-off's constraints check on the 1,200 MHz constraints
+       (max_delay_ns 0.833334); ``make clock-check GRADE=1200``; ``make
+       xcheck GRADE=1200``, both resets held for 77 core cycles (64.17 ns)
+       at 833.333 ps

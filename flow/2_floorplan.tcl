@@ -69,14 +69,31 @@ set halo $::env(MACRO_HALO)
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $halo -row_min_width $::env(ROW_MIN_WIDTH)
 
-# pins by interface
-lassign $clock_pin clock_name clock_x clock_y
-place_pin -pin_name $clock_name -layer $::env(PIN_LAYER_VERTICAL) -location [list $clock_x $clock_y] \
-    -force_to_die_boundary
-foreach region $pin_regions {
-    lassign $region names edge
-    set_io_pin_constraint -pin_names [get_ports $names] -region $edge
+if {[env_list PIN_PLACES] ne ""} {
+    # every pin where another layout has it (scripts/pin_places.py wrote the file from that layout's DEF)
+    set file [open $::env(PIN_PLACES)]
+    set pinned 0
+    foreach line [split [string trim [read $file]] \n] {
+        if {[string index $line 0] eq "#"} continue
+        lassign [split $line \t] name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr pinned
+    }
+    close $file
+    if {$pinned != [llength [$block getBTerms]]} {
+        error "PIN_PLACES gives $pinned pins, the design has [llength [$block getBTerms]]"
+    }
+    puts "pins placed from $::env(PIN_PLACES): $pinned"
+} else {
+    # pins by interface
+    lassign $clock_pin clock_name clock_x clock_y
+    place_pin -pin_name $clock_name -layer $::env(PIN_LAYER_VERTICAL) -location [list $clock_x $clock_y] \
+        -force_to_die_boundary
+    foreach region $pin_regions {
+        lassign $region names edge
+        set_io_pin_constraint -pin_names [get_ports $names] -region $edge
+    }
+    place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 4
 }
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 4
 
 write_stage 2_floorplan

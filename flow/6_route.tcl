@@ -38,6 +38,31 @@ write_stage 6_route
 # the flow's own timing and drop, on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
+
+# Hold on the extracted wires: under EXTRACTED_HOLD_MARGIN (ps), hold buffers are added on the routed layout
+# with the extracted parasitics, routed incrementally, and the wires extracted again.
+set hold_margin [env_list EXTRACTED_HOLD_MARGIN]
+if {$hold_margin ne ""} {
+    set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+    puts [format "hold on extracted wires: %.1f ps against a margin of %s ps" $worst $hold_margin]
+    if {$worst < $hold_margin} {
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $build/reports/6_route_hold.drc -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+        filler_placement [env_list FILL_CELLS]
+        global_connect
+        check_placement -verbose
+        check_antennas
+        write_stage 6_route
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $build/6_route.spef
+        puts [format "hold on extracted wires after the hold buffers: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    }
+}
 mission_mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -8,7 +8,8 @@ borders follow from the chains' lengths and targets (each within one of the mean
 mended by one segment swap that moves exactly its flow.
 
 A new link joins two flops at most --reach um apart (Manhattan distance between their centres) under one
-clock gate, so that its hold timing is that of a short link on one gated branch. Links into the flops
+clock gate, so that its hold timing is that of a short link on one gated branch. A border that offers no
+swap at that reach is tried again at each of --wider (um), widest last, and its links may be that long. Links into the flops
 named in --avoid are never broken, and those flops take no new link: the links that run through buffers
 and the ECO's new registers, whose places legalization may still change.
 
@@ -130,6 +131,8 @@ def main():
     parser.add_argument("--avoid", required=True, help="flops whose links stay, one name a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--reach", type=float, default=5.0)
+    parser.add_argument("--wider", type=float, nargs="*", default=[10.0, 15.0],
+                        help="reaches for a border that offers no swap at --reach")
     parser.add_argument("--clock", default="clk_core")
     args = parser.parse_args()
 
@@ -147,6 +150,7 @@ def main():
     members = {index: list(chains[index][1]) for index in order}
     failed = 0
     flow = 0
+    longest = args.reach
     for k in range(len(order) - 1):
         flow += before[k] - goal[k]
         if flow == 0:
@@ -154,12 +158,17 @@ def main():
         west, east = order[k], order[k + 1]
         # the flow counts from the original lengths; earlier swaps have already changed the west chain
         move = len(members[west]) - goal[k]
-        points = crossover_points(flops, members[west], members[east], args.reach, avoid)
-        found = segment_swap(points, move)
+        for reach in [args.reach] + args.wider:
+            points = crossover_points(flops, members[west], members[east], reach, avoid)
+            found = segment_swap(points, move)
+            if found is not None:
+                break
+            print(f"border {west}|{east}: no swap moves {move} flops ({len(points)} crossover points within "
+                  f"{reach:g} um)")
         if found is None:
-            print(f"border {west}|{east}: no swap moves {move} flops ({len(points)} crossover points)")
             failed += 1
             continue
+        longest = max(longest, reach)
         _, i1, j1, i2, j2 = found
         w, e = members[west], members[east]
         members[west] = w[:i1] + e[j1:j2] + w[i2:]
@@ -174,7 +183,7 @@ def main():
     for index in order:
         for first, second in links(members[index]) - old:
             distance = abs(flops[first][0] - flops[second][0]) + abs(flops[first][1] - flops[second][1])
-            if distance > args.reach or flops[first][2] != flops[second][2] or second in avoid:
+            if distance > longest or flops[first][2] != flops[second][2] or second in avoid:
                 print(f"new link {first} -> {second} breaks the rules ({distance:.1f} um)")
                 failed += 1
             new_links += 1
@@ -185,7 +194,7 @@ def main():
             sorted(name for index in order for name in chains[index][1]):
         print("the balanced chains do not hold the same flops")
         failed += 1
-    print(f"new links {new_links}, spread {max(after) - min(after)}")
+    print(f"new links {new_links}, spread {max(after) - min(after)}, longest reach used {longest:g} um")
     with open(args.out, "w") as handle:
         for index in sorted(chains):
             clock, names = chains[index]

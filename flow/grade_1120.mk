@@ -12,3 +12,6 @@ ECO_BASELINE = tests/baseline_eco
 # steps of make signoff before the flow, and after the ECO layout: the release 1.0 DEFs' sums
 GRADE_STEPS =
 GRADE_ECO_STEPS = release-defs
+
+# the four-state check's clock and reset: its defaults, 892 ps and 64.1 ns
+XCHECK_ARGS =

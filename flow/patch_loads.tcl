@@ -6,13 +6,17 @@
 proc add_patch_load_buffers {} {
     set block [ord::get_db_block]
     set count 0
+    set patterns [env_list PATCH_LOAD_FLOPS]
+    set matched 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
+        # the database escapes the brackets of a name, which the patterns do not
+        set name [string map {\\ ""} [$inst getName]]
         set wanted 0
-        foreach pattern [env_list PATCH_LOAD_FLOPS] {
+        foreach pattern $patterns {
             if {[string match $pattern $name]} { set wanted 1 }
         }
         if {!$wanted} continue
+        incr matched
         set out [$inst findITerm QN]
         set net [$out getNet]
         if {$net eq "NULL" || $net eq ""} { error "patch loads: $name/QN has no net" }
@@ -39,8 +43,9 @@ proc add_patch_load_buffers {} {
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
-        puts [format "patch loads: %s at %s, %d of %d loads behind it, the register keeps the one with %.1f ps" \
-            [$buffer getName] $name [expr {[llength $loads] - 1}] [llength $loads] [expr {[lindex $loads 0 0] * 1e12}]]
+        puts [format "patch loads: %s at %s, %d of %d loads behind it, the register keeps the load with %.1f ps of setup slack" \
+            [$buffer getName] $name [expr {[llength $loads] - 1}] [llength $loads] [lindex $loads 0 0]]
     }
+    if {[llength $patterns] && !$matched} { error "patch loads: no register matches PATCH_LOAD_FLOPS ($patterns)" }
     return $count
 }

@@ -39,6 +39,8 @@ TAP_DISTANCE = 25
 ROW_MIN_WIDTH = 5.4
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
+# a file of every pin's place (scripts/pin_places.py), for a layout that keeps another's pins; empty: pins by interface
+PIN_PLACES =
 
 # power grid
 PDN_STRAP_PITCH_M5 = 2.16
@@ -75,4 +77,6 @@ MAX_ROUTING_LAYER = M7
 MIN_CLOCK_LAYER = M4
 ROUTE_ADJUSTMENT = 0.25
 ROUTE_SETUP_GATE = 45
+# hold margin on the extracted wires of the routed layout, in ps; empty: no hold repair after routing
+EXTRACTED_HOLD_MARGIN =
 FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*

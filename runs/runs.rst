@@ -176,6 +176,51 @@ Runs
      - incremental, 0
      - 0
      - 23,288 (sign-off), 397 cells
+   * - R14, 1,200 MHz base
+     - eb38658, 49d50ca's flow at GRADE=1200
+     - routed, router's timing; placed slack by class
+     - +15.5 (router)
+     - 0
+     - +2.1 (router, FF)
+     - 26 congested edges
+     - 0
+     - 19,687 (synthesis)
+   * - R15, 1,200 MHz base
+     - eb38658, R14 and buffers for the ECO's loads
+     - routed, router's timing
+     - +15.7 (router)
+     - 0
+     - +0.1 (router, FF)
+     - 43 congested edges
+     - 0
+     - 133,175 cells
+   * - R16, 1,200 MHz base and trial ECO
+     - eb38658, R15 and a hold margin of 12 ps
+     - routed; ECO stopped in scan balancing
+     - +14.0 (router)
+     - 0
+     - +0.8 (router, FF)
+     - 21 congested edges
+     - 0
+     - 133,830 cells
+   * - R17, 1,200 MHz base and trial ECO
+     - eb38658, hold repair on extracted wires, wider balancing
+     - routed; trial ECO routed
+     - +15.7 (router)
+     - 0
+     - +4.2 (router, FF)
+     - 43 congested edges
+     - 0
+     - 133,216 cells; ECO 399 cells
+   * - R18, 1,200 MHz base and trial ECO
+     - eb38658, R17 and release 1.0's pins
+     - routed; trial ECO routed; base frozen
+     - +10.7 (router)
+     - 0
+     - +7.4 (router, FF)
+     - 74 congested edges
+     - 0
+     - 132,497 cells; ECO 400 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -210,3 +255,10 @@ checks, on layouts identical to R10's base and R11's ECO (``R12.rst``).
 R13 is ``make release`` from a clean checkout of commit c073002, release
 1.0: both revisions ended their whole sign-off at the release bars in
 SIGNOFF PASS with 30 checks, on layouts identical to R12's (``R13.rst``).
+R14 to R18 build the 1,200 MHz grade on release 1.0's RTL and floorplan:
+the first layout with release 1.0's settings met setup on the router's
+timing (``R14.rst``); the base then got buffers for the ECO's loads
+(``R15.rst``), a hold margin of 12 ps that did not reach an SRAM input
+(``R16.rst``), hold repair on the extracted wires and wider scan balancing
+(``R17.rst``), and release 1.0's pins (``R18.rst``), where the trial ECO
+took 400 of 400 cells and the base was frozen.

@@ -50,7 +50,17 @@ module csi_xcheck_tb;
     .scan_out(scan_out)
   );
 
-  always #0.446 clk_core = ~clk_core;
+  // +period_ns gives the core clock's period (a grade's), +reset_core_cycles the resets' length in core
+  // cycles; without them the core clock runs at 892 ps and the resets last 64.1 ns
+  real half_ns = 0.446;
+  int reset_core_cycles = 0;
+  real period_ns;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) half_ns = period_ns / 2.0;
+    void'($value$plusargs("reset_core_cycles=%d", reset_core_cycles));
+    forever #(half_ns) clk_core = ~clk_core;
+  end
   always #2.0 clk_ctrl = ~clk_ctrl;
 
   // every flop starts unknown; only the reset may make the control outputs known
@@ -65,7 +75,13 @@ module csi_xcheck_tb;
     reg_we = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
-    #64.1;
+    if (reset_core_cycles > 0) begin
+      #(reset_core_cycles * 2.0 * half_ns);
+      $display("both resets released after %0d core cycles of %0.3f ns, at %0.3f ns", reset_core_cycles,
+               2.0 * half_ns, $realtime);
+    end else begin
+      #64.1;
+    end
     rst_core_n = 1'b1;
     rst_ctrl_n = 1'b1;
     #400;
