@@ -772,6 +772,195 @@ Budgets
      - 450 ps at most at SS (half the core period), each clock
      - the modem's tree balances against it; the timing views carry it
 
+The 1,200 MHz grade
+-------------------
+
+The modem's faster bin runs clk_core at 1.2 GHz. The block ships in two
+grades, each with both revisions: the 1,120 MHz grade of release 1.0, whose
+layouts stay release 1.0's files, and the 1,200 MHz grade. The grades have
+the same RTL, function, outline, pins, keep-out and 24 macros, so the
+faster grade takes the same place on the chip. ``make GRADE=1200`` builds
+and checks the faster grade in its own folders (``build/csi_engine_1200``,
+``build/eco_1200``); ``make`` alone builds release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1,200 MHz grade
+   * - clk_core
+     - 833.333 ps, setup uncertainty 30 ps, hold 8 ps
+   * - clk_ctrl
+     - 4 ns, 120 ps and 8 ps, as in 1.0
+   * - shift mode
+     - both clocks at 10 ns, as in 1.0
+   * - corners
+     - setup at SS (0.63 V, 100 C); hold at SS, TT and FF; 5% OCV
+   * - port budgets
+     - as in 1.0 in absolute terms: ``est_`` 360 ps, ``rpt_`` 445 ps,
+       ``reg_`` 1.8 ns each way; every port 2 ns in shift. The neighbours'
+       clock-to-output and wires do not shrink with the period.
+   * - crossings and reset inputs
+     - set_max_delay of one core period, 833.333 ps
+   * - clock skew and insertion delay
+     - 83 ps at most (10% of the period) and 416 ps at most at SS (half),
+       each clock; no skew is planned
+   * - resets
+     - at least 64 ns, 77 core cycles at 833.333 ps
+   * - SLVT, IR drop
+     - 32% of cells at most; 3% per rail with the workload at 833.333 ps and
+       macro power scaled with the clock (3.22 mW per 256x128, 2.15 mW per
+       other)
+   * - throughput, pick
+     - 2,560 core cycles a report; 6 cycles a pick
+   * - outline, pins, keep-out
+     - release 1.0's: die 388.80 x 196.56 um, every pin at the same place in
+       the same order, the same keep-out; signals on M1 to M7; 32 scan
+       chains, the clk_core chains within one flop
+   * - ECO revision
+     - the same patch by the same stage on the grade's base layout, at most
+       400 cells added, resized or moved, floorplan, macros, pins and clock
+       tree frozen against that base
+
+The period is set once, in ``constraints/csi_engine_1200.sdc``; the grade's
+mode files source it and then the shared mode files, whose clock and
+one-period bounds take it. make reads it from there for the bench, the
+traces and sign-off (``scripts/grade_design.py``), so it is typed once.
+
+The cycle-exact comparison of the grade runs against its own baselines,
+``tests/baseline_1200`` and ``tests/baseline_eco_1200``: the locked bench at
+``+period_ns=0.833333`` on release 1.0's RTL, both revisions (commit
+d15a2d7). The bench rounds its half period to 2 ps steps and runs clk_core
+at 832 ps (892 ps at 1,120 MHz); clk_ctrl keeps 4 ns from its own phase,
+and the traces count core cycles. Against the 1,120 MHz baselines every
+trace has the same store reads, picks and report words in the same order,
+since the function in core cycles does not depend on the period, except
+where a clk_ctrl event decides which report an event meets:
+
+* every run: the reset release, register writes and commits fall on other
+  core cycles, so the traces differ in their cycle numbers (workload and
+  budget_throughput by a constant 33 and 36 cycles);
+* reset_core: a commit survives a core reset up to 20 core cycles after its
+  request (18 at 1,120 MHz), since the handshake takes the same time in
+  clk_ctrl cycles, so two more reports of the sweep carry rank 2;
+* budget_commit: the sweep of the first beat against the commit write moves
+  by one or two core cycles, so other reports take the new budget;
+* budget_reset_core: the core reset cuts the stream at another point, and
+  381 words are sent instead of 378.
+
+The locked bench holds the core reset for 72 core cycles, which is 59.9 ns
+at 832 ps, under the 64 ns minimum; the four-state check
+(``make xcheck GRADE=1200``) holds both resets for 77 core cycles
+(64.17 ns) at 833.333 ps.
+
+What the grade does differently, and why:
+
+* Synthesis: the same script and settings; the constraints give it
+  833.333 ps, for which it maps 120,981 cells (2.0% more than at 1,120 MHz)
+  with 11.8% SLVT (9.8%).
+* Floorplan: the core is fixed at release 1.0's 384.48 x 192.24 um
+  (``FP_CORE_SIZE``) instead of being derived from the cell area, and every
+  pin is placed where release 1.0's base layout has it
+  (``flow/pins_release_1.0.tsv``, written from that layout's DEF by
+  ``scripts/pin_places.py``), since the pin placer, driven by the new
+  netlist, moved 289 of the 351 pins (run R17). The macros take release
+  1.0's places from the same floorplan script and core.
+* Clock tree: the same builder, buffers and limits. No skew is planned: the
+  pursuit stages meet setup by repair alone (table below), so no leaf, and
+  none of the budget registers' leaves, is moved early or late.
+* Repair: the tree's repair takes the faster thresholds where the paths
+  need them; the grade's base ends with 12.0% SLVT against 11.1% at
+  1,120 MHz (run R18).
+  After routing, hold is repaired again on the extracted wires with a
+  margin of 5 ps (``EXTRACTED_HOLD_MARGIN``): the global routes' estimate
+  read the coefficient banks' write-data inputs about 6 ps better than
+  extraction, and a larger margin in repair (12 ps, run R16) cost about 700
+  hold buffers without reaching them.
+* Built for the ECO: after the clock tree the base flow puts a buffer
+  (BUFx3) at ``cand_word[4]`` of each point, which takes every load but the
+  most critical one, and the ECO stage hangs the patch's loads on its
+  output (``flow/patch_loads.tcl``). Release 1.0's ECO got such a buffer
+  from its own slew repair in R11 to R13 only, at the cost of one of its
+  400 cells; here the base carries it. A trial ECO on the grade's base was
+  counted and timed before the base was frozen (run R17).
+* ECO scan balancing: where two neighbouring chains of the grade's
+  placement have no pair of flops within 5 um under one clock gate, the
+  balancing tries 10 and then 15 um for that border
+  (``flow/chain_balance.py``); 9_eco times every new link for hold on the
+  extracted wires.
+
+Slack of the pursuit stages on the grade's routed layouts (run R18, the
+router's timing on the extracted wires at SS, ``make loop-slack
+GRADE=1200`` and ``make eco-loop-slack GRADE=1200``), beside release 1.0's
+(run R13, the table of the joint coefficient budget below), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1,120 MHz base
+     - 1,120 MHz ECO
+     - 1,200 MHz base
+     - 1,200 MHz ECO
+   * - P1
+     - +48.2
+     - +48.2
+     - +21.4
+     - +21.6
+   * - P2
+     - +62.7
+     - +63.0
+     - +19.0
+     - +19.2
+   * - P3, winner flags and pick gain
+     - +93.4
+     - +93.2
+     - +50.5
+     - +42.9
+   * - P3, energy store inputs
+     - +44.0
+     - +41.7
+     - +45.1
+     - +43.9
+   * - P4
+     - +504.1
+     - +443.3
+     - +450.3
+     - +414.7
+   * - P4, the budget register
+     - none
+     - +55.3
+     - none
+     - +17.7
+   * - P5
+     - +302.6
+     - +280.3
+     - +316.4
+     - +295.3
+   * - P5, the budget flags
+     - none
+     - +123.4
+     - none
+     - +88.3
+   * - P6
+     - +39.1
+     - +39.1
+     - +21.4
+     - +7.7
+   * - P6, the eligibility flops
+     - +99.5
+     - +88.6
+     - +85.7
+     - +78.3
+
+Every stage of the base loses less than the 59.5 ps of period against
+release 1.0 (at most 53.8 ps, in P4, and 43.7 ps in P2), since repair spends
+faster cells where the shorter period asks for them. In the ECO layout P6
+reads +7.7 ps at ``u_pursuit.score[23]``, the endpoint that has +21.4 ps in
+the base; that path was not traced. The budget register in P4 keeps
++17.7 ps, where the plan foresaw about -4 ps without the base's buffer at
+``cand_word[4]``.
+
 Joint coefficient budget
 ------------------------
 
