@@ -296,3 +296,51 @@ The clk_core chains hold 1,127 or 1,128 flops in the base revision and
 chain 31 holds 453 in the base revision and 469 in the ECO revision. The order within the chains differs between the
 revisions, so a tester takes each revision's own chain file.
 The SRAM macros are not scanned.
+
+The 1,200 MHz grade
+-------------------
+
+The 1,200 MHz grade (`spec.rst <spec.rst>`__, The 1,200 MHz grade) has the
+same ports, pins, outline, keep-out and macros as release 1.0, so either
+grade takes the same place on the top; sign-off's frozen check found no
+change of pin, pin order or outline against the 1,120 MHz base layout (run
+R19). Its views are written by ``make views GRADE=1200`` and ``make
+eco-views GRADE=1200`` into ``build/csi_engine_1200/views/`` and
+``build/eco_1200/csi_engine/views/`` under the names
+``csi_engine_1200.*`` (for example ``csi_engine_1200_func_SS.lib``), with
+the grade's constraints, whose clk_core period is 833.333 ps and whose
+crossings and reset inputs are bounded by that period.
+
+The views of the R18 layouts, at a 20 ps edge at the pin and the same in
+both modes (``make views GRADE=1200``, which checks them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core insertion, base
+     - clk_core insertion, ECO
+     - clk_ctrl insertion, base
+     - clk_core minimum period, base and ECO
+   * - SS
+     - 325.4 to 375.6 ps
+     - 326.1 to 376.5 ps
+     - 260.9 to 281.5 ps
+     - 822.7 and 825.6 ps
+   * - TT
+     - 244.5 to 279.8 ps
+     - 245.1 to 280.4 ps
+     - 198.2 to 212.0 ps
+     - 590.6 ps
+   * - FF
+     - 196.8 to 225.7 ps
+     - 196.9 to 226.3 ps
+     - 161.6 to 173.2 ps
+     - 482.7 and 482.2 ps
+
+Against release 1.0's views at SS, the grade's latest clk_core path is
+6.2 ps later in the base (375.6 against 369.4 ps) and 2.6 ps later in the
+ECO (376.5 against 373.9 ps), and its earliest 10.5 and 11.2 ps later
+(325.4 and 326.1 against 314.9 ps). The functional clock-to-output times are 450.1 to 811.6 ps
+at SS and 262.4 to 446.0 ps at FF (base). The grade's worst hold at FF is
++4.1 ps in sign-off (R19), against release 1.0's +5.6 ps.

@@ -221,6 +221,24 @@ Runs
      - 74 congested edges
      - 0
      - 132,497 cells; ECO 400 cells
+   * - R19, 1,200 MHz base
+     - eb38658, 929ec51's flow (R18's layout)
+     - whole sign-off, recorded
+     - +16.7 (sign-off)
+     - 0
+     - +4.1 (FF, both modes)
+     - 74 congested edges
+     - 0
+     - 23,542 (sign-off)
+   * - R19, 1,200 MHz ECO
+     - eb38658 and eco/, R18's ECO layout
+     - whole sign-off, recorded
+     - +15.1 (sign-off)
+     - 0
+     - +4.5 (FF, both modes)
+     - incremental, 0
+     - 0
+     - 23,608 (sign-off), 400 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -262,3 +280,6 @@ timing (``R14.rst``); the base then got buffers for the ECO's loads
 (``R16.rst``), hold repair on the extracted wires and wider scan balancing
 (``R17.rst``), and release 1.0's pins (``R18.rst``), where the trial ECO
 took 400 of 400 cells and the base was frozen.
+R19 is the whole sign-off of both revisions of the 1,200 MHz grade on
+R18's layouts, with their figures recorded for the first time: SIGNOFF PASS
+with 30 checks (base) and 29 (ECO) (``R19.rst``).
