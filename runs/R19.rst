@@ -29,6 +29,19 @@ The layouts' DEFs have the sums 91f38bb6cb4825456998a5bf9f4aa274 (base)
 and c4263c60a5e86f7188b8f27ffbbf8de9 (ECO), against which a rebuild can be
 compared.
 
+CI from a fresh clone of commit d132689 (``bash .ci/run`` with an empty
+HOME on cores 2 to 9, started 14:04) rebuilt the 1,200 MHz base with the
+same DEF sum as R18's, and both 1,120 MHz layouts with release 1.0's.
+
+The 1,120 MHz grade's constraints now take the period from a variable
+whose default is 892.857 ps. Sign-off's timing and constraint checks alone
+on the rebuilt 1,120 MHz base (``signoff run signoff/csi_engine.toml --only
+lock,design,slack,exceptions,constrained,sdc``, 14:40 to 15:20, SIGNOFF
+PARTIAL with those 6 passed) gave release 1.0's recorded figures exactly:
+setup +36.069 ps, hold +5.603 ps, 147,200 timed endpoints, 12 exceptions
+over 892 endpoints, set_max_delay 0.892857 ns. The 1,120 MHz grade's whole
+sign-off was not run again.
+
 This is not ``make release``: the grade's release run, from a clean
 checkout with both whole sign-off runs at the release bars, is still to
 be made.
