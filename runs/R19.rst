@@ -30,8 +30,10 @@ and c4263c60a5e86f7188b8f27ffbbf8de9 (ECO), against which a rebuild can be
 compared.
 
 CI from a fresh clone of commit d132689 (``bash .ci/run`` with an empty
-HOME on cores 2 to 9, started 14:04) rebuilt the 1,200 MHz base with the
-same DEF sum as R18's, and both 1,120 MHz layouts with release 1.0's.
+HOME on cores 2 to 9, beside the partial sign-off below on the other
+cores) ended 39 passed, 0 failed in 6,491 s, 14:04 to 15:52. It rebuilt the
+1,200 MHz base and ECO layouts with the same DEF sums as R18's, and both 1,120 MHz layouts
+with release 1.0's.
 
 The 1,120 MHz grade's constraints now take the period from a variable
 whose default is 892.857 ps. Sign-off's timing and constraint checks alone
