@@ -158,6 +158,9 @@ eco-pick-bound: $(ECO_SRC)/.applied
 eco-xcheck: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify
 
+eco-reset-check: $(ECO_SRC)/.applied
+	$(MAKE) --no-print-directory reset-check RTL_FILES="$(ECO_RTL_FILES)" V=$(ECO_DIR)/verify
+
 # The ECO database is not remade from here (-o), so make would keep the reports of an earlier ECO layout by
 # their dates: they are written again each time (run R11 read R10's reports so).
 eco-clock-check:
@@ -172,11 +175,11 @@ eco-check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(ECO_B)/6_route.def --plan $(B)/floorplan/floorplan.json \
 	    --chains $(ECO_B)/scan/chains.tsv
 
-eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare \
+eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-reset-check eco-equiv eco-trace-compare \
     eco-pick-bound eco-trace-compare-netlist
 
-.PHONY: eco-trace-compare eco-trace-compare-netlist eco-pick-bound eco-xcheck eco-clock-check eco-scan-shift eco-check-floorplan \
-    eco-checks
+.PHONY: eco-trace-compare eco-trace-compare-netlist eco-pick-bound eco-xcheck eco-reset-check eco-clock-check eco-scan-shift \
+    eco-check-floorplan eco-checks
 
 # the SLVT share of the ECO layout's cells, read from its routed DEF as the gate reads the base's; its timing
 # and router checks are sign-off's (eco-signoff-run, eco-clock-check)
@@ -219,7 +222,7 @@ eco-signoff-run: $(ECO_DESIGN)
 
 # the ECO revision's part of make signoff (make signoff SIGNOFF_WITH=eco)
 SIGNOFF_STEPS_eco = eco-src eco-synth eco-layout $(GRADE_ECO_STEPS) eco-count eco-gate eco-gds eco-design eco-views eco-target-slack eco-loop-slack eco-signoff-run eco-clock-check \
-    eco-scan-shift eco-check-floorplan eco-xcheck eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
+    eco-scan-shift eco-check-floorplan eco-xcheck eco-reset-check eco-equiv eco-trace-compare eco-pick-bound eco-trace-compare-netlist
 SIGNOFF_VERDICT_STEPS += eco-signoff-run
 
 .PHONY: eco-count eco-count-selftest eco-views eco-signoff-run

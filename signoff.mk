@@ -8,7 +8,7 @@ SIGNOFF_RUN_FLAGS =
 SIGNOFF_JOBS = $(THREADS)
 
 # steps of make signoff in order, each a make target
-SIGNOFF_STEPS = $(GRADE_STEPS) flow views target-slack loop-slack signoff-run clock-check scan-shift gate check-floorplan xcheck equiv trace-compare \
+SIGNOFF_STEPS = $(GRADE_STEPS) flow views target-slack loop-slack signoff-run clock-check scan-shift gate check-floorplan xcheck reset-check equiv trace-compare \
     trace-compare-routed pick-bound
 SIGNOFF_VERDICT_STEPS = signoff-run
 

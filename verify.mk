@@ -4,8 +4,8 @@ V = build/verify
 TRACE_JOBS = 1
 
 .PHONY: docs-check docs-check-selftest
-.PHONY: test ci model-test cases-check bench mutants xcheck trace-compare trace-compare-netlist pick-bound \
-    trace-compare-selftest pick-bound-selftest mutant-tests mutant-proofs
+.PHONY: test ci model-test cases-check bench mutants xcheck reset-check reset-check-selftest trace-compare \
+    trace-compare-netlist pick-bound trace-compare-selftest pick-bound-selftest mutant-tests mutant-proofs
 
 # model self-tests, and the committed cases of both revisions against the model
 model-test:
@@ -33,6 +33,35 @@ xcheck:
 	$(SIM_RUN) -f $(V)/xcheck$(GRADE_TAG).f --top csi_xcheck_tb $(XCHECK_ARGS) > $(V)/xcheck$(GRADE_TAG).log 2>&1 || { tail -5 $(V)/xcheck$(GRADE_TAG).log; exit 1; }
 	tail -1 $(V)/xcheck$(GRADE_TAG).log
 	grep -q "XCHECK PASS" $(V)/xcheck$(GRADE_TAG).log
+
+# core resets at sixteen phases with est_tvalid held at 1: no beat may transfer at an edge at which the
+# synchronized core reset is active
+RESET_CHECK_ARGS = +period_ns=$(CORE_PERIOD_NS)
+
+reset-check:
+	mkdir -p $(V)
+	printf '%s\n' $(SIM_SOURCES) tb/csi_reset_tb.sv > $(V)/reset_check$(GRADE_TAG).f
+	$(SIM_RUN) -f $(V)/reset_check$(GRADE_TAG).f --top csi_reset_tb $(RESET_CHECK_ARGS) > $(V)/reset_check$(GRADE_TAG).log 2>&1 \
+	    || { tail -5 $(V)/reset_check$(GRADE_TAG).log; exit 1; }
+	tail -3 $(V)/reset_check$(GRADE_TAG).log
+	grep -q "RESET CHECK PASS" $(V)/reset_check$(GRADE_TAG).log
+
+# a copy of the RTL without the ready mend, which the bench must reject for a beat taken in reset
+RESET_FAULT = $(V)/reset_fault$(GRADE_TAG)
+
+reset-check-selftest:
+	rm -rf $(RESET_FAULT) && mkdir -p $(RESET_FAULT)
+	cp -r rtl $(RESET_FAULT)/
+	patch -s -p1 --no-backup-if-mismatch -d $(RESET_FAULT) < tests/faults/reset_ready_unmended.patch
+	@if $(MAKE) --no-print-directory reset-check RTL_FILES="$(addprefix $(RESET_FAULT)/,$(RTL_FILES))" V=$(RESET_FAULT) \
+	    > $(RESET_FAULT)/make.log 2>&1; then \
+	    echo "reset-check-selftest FAIL: the bench passed the RTL without the ready mend"; exit 1; fi
+	@grep -q "while the synchronized core reset is active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log || { \
+	    tail -5 $(RESET_FAULT)/make.log; \
+	    echo "reset-check-selftest FAIL: the bench failed, but not on a beat taken in reset"; exit 1; }
+	@grep -m 3 "while the synchronized core reset is active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log
+	@grep "at an edge with the synchronized core reset active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log
+	@echo "reset-check-selftest PASS: the bench rejected the RTL without the ready mend"
 
 # cycle-exact comparison with the baseline, and the pick bound
 # the grade's design file: design.json itself at 1,120 MHz, a copy at the grade's period otherwise

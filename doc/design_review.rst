@@ -85,9 +85,14 @@ First review
        est_tready flop metastable.
      - Each reset port is sampled by a synchronizer for assertion as well
        as release, and a domain is in reset while its synchronized reset is
-       active.
+       active. The synchronizer's output holds est_tready at 0, so no beat
+       transfers at an edge at which the core is in reset.
      - runs reset_core and reset_ctrl (resets at several phases in
-       mid-traffic, an access in the first cycle after release)
+       mid-traffic, an access in the first cycle after release);
+       ``tb/csi_reset_tb.sv`` (make reset-check and eco-reset-check at both
+       grades: 16 core resets with est_tvalid held at 1, and make
+       reset-check-selftest, in which the bench fails the RTL without the
+       hold)
    * - 8
      - high
      - K = 12 has about 27,600 accumulator flops and 36 multipliers, which

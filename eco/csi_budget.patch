@@ -1,7 +1,7 @@
 diff -ru a/rtl/csi_engine.sv b/rtl/csi_engine.sv
 --- a/rtl/csi_engine.sv
 +++ b/rtl/csi_engine.sv
-@@ -102,6 +102,8 @@
+@@ -103,6 +103,8 @@
    logic [3:0] start_port_limit;
    logic [2:0] start_basis_limit;
    logic [19:0] start_penalty;
@@ -10,7 +10,7 @@ diff -ru a/rtl/csi_engine.sv b/rtl/csi_engine.sv
    logic [3:0] store_rd_en;
    logic [3:0][5:0] store_rd_addr;
    logic [3:0][255:0] store_rd_data;
-@@ -202,6 +204,8 @@
+@@ -205,6 +207,8 @@
      .start_port_limit(start_port_limit),
      .start_basis_limit(start_basis_limit),
      .start_penalty(start_penalty),
@@ -19,7 +19,7 @@ diff -ru a/rtl/csi_engine.sv b/rtl/csi_engine.sv
      .handoff_entry(handoff_seq[1:0]),
      .handoff_rank2(rec_rank2),
      .handoff_weight(rec_weight),
-@@ -340,6 +344,8 @@
+@@ -344,6 +348,8 @@
      .start_port_limit(start_port_limit),
      .start_basis_limit(start_basis_limit),
      .start_penalty(start_penalty),

@@ -45,7 +45,7 @@ rdata_d[7:0] dpin u_regs.reg_rdata[{i}]$_DFFE_PP_/D
 
 # ingest and records
 est_tvalid port est_tvalid
-est_tready_n q u_ingest.est_tready$_DFF_P_
+tready_n q u_ingest.tready_q$_DFF_P_
 port_first_n q u_ingest.port_first$_DFF_P_
 skid_count_n[1:0] q u_ingest.skid_count[{i}]$_DFF_P_
 report_open_n q u_ingest.report_open$_DFFE_PP_

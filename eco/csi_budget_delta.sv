@@ -26,7 +26,7 @@ module csi_budget_delta (
   output logic             write_refused_d,
   output logic [7:0]       rdata_d,
   input  logic             est_tvalid,
-  input  logic             est_tready_n,
+  input  logic             tready_n,
   input  logic             port_first_n,
   input  logic [1:0]       skid_count_n,
   input  logic             report_open_n,
@@ -105,7 +105,7 @@ module csi_budget_delta (
   logic            record_open;
 
   always_ff @(posedge core_clk_root) begin
-    if (est_tvalid & ~est_tready_n & ~port_first_n) begin
+    if (est_tvalid & ~tready_n & core_stage2_n & ~port_first_n) begin
       captured_budget <= active_budget;
     end
   end

@@ -28,6 +28,7 @@ module csi_engine #(
   import csi_pkg::*;
 
   logic rst_core;
+  logic rst_core_sync;
   logic rst_ctrl;
 
   // settings
@@ -131,14 +132,16 @@ module csi_engine #(
     .clk(clk_core),
     .rst_n(rst_core_n),
     .scan_mode(scan_mode),
-    .rst(rst_core)
+    .rst(rst_core),
+    .rst_sync(rst_core_sync)
   );
 
   csi_reset_sync u_ctrl_reset (
     .clk(clk_ctrl),
     .rst_n(rst_ctrl_n),
     .scan_mode(scan_mode),
-    .rst(rst_ctrl)
+    .rst(rst_ctrl),
+    .rst_sync()
   );
 
   // registers and settings
@@ -217,6 +220,7 @@ module csi_engine #(
   ) u_ingest (
     .clk(clk_core),
     .rst(rst_core),
+    .rst_sync(rst_core_sync),
     .scan_en(scan_en),
     .est_tvalid(est_tvalid),
     .est_tready(est_tready),

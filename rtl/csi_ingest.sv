@@ -3,6 +3,7 @@ module csi_ingest #(
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_sync,
   input  logic scan_en,
   input  logic est_tvalid,
   output logic est_tready,
@@ -55,6 +56,7 @@ module csi_ingest #(
   logic work;
 
   logic accept;
+  logic tready_q;
   logic in_valid;
   logic in_last;
   logic [127:0] in_data;
@@ -207,10 +209,12 @@ module csi_ingest #(
 
   // skid buffer
   // est_tready is a flop, so up to two more beats arrive after it falls. It stays high only while the
-  // buffer can take the beat in the port register and one more after that.
+  // buffer can take the beat in the port register and one more after that. The synchronizer's output
+  // holds it low at the first edge at which the reset is active, before the reset has cleared the flop.
   assign head_valid = skid_count != 2'd0;
   assign head_last = skid_last[read_index];
   assign skid_count_next = skid_count + 2'(in_valid) - 2'(pop);
+  assign est_tready = tready_q & ~rst_sync;
 
   // The settings are taken when a report's first beat is accepted, and no further first beat is accepted
   // until that report's record has opened, so that a commit landing in between cannot reach it.
@@ -219,11 +223,11 @@ module csi_ingest #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      est_tready <= 1'b0;
+      tready_q <= 1'b0;
       port_first <= 1'b1;
       capture_busy <= 1'b0;
     end else begin
-      est_tready <= ((3'(skid_count_next) + 3'(est_tready)) <= 3'(SKID - 1)) & ~(port_first_next & capture_busy_next);
+      tready_q <= ((3'(skid_count_next) + 3'(tready_q)) <= 3'(SKID - 1)) & ~(port_first_next & capture_busy_next);
       port_first <= port_first_next;
       capture_busy <= capture_busy_next;
     end

@@ -2,7 +2,8 @@ module csi_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_sync
 );
 
   logic stage1;
@@ -15,5 +16,8 @@ module csi_reset_sync (
   end
 
   assign rst = scan_mode ? ~rst_n : stage2;
+
+  // the last stage alone, for logic that must see the reset at the first edge at which it is active
+  assign rst_sync = stage2;
 
 endmodule
