@@ -36,8 +36,10 @@ check_antennas
 write_stage 6_route
 
 # the flow's own timing and drop, on extracted wires
+# read back, so that both corners time the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_route.spef
+read_spef $build/6_route.spef
 
 # Hold on the extracted wires: under EXTRACTED_HOLD_MARGIN (ps), hold buffers are added on the routed layout
 # with the extracted parasitics, routed incrementally, and the wires extracted again.
@@ -60,6 +62,7 @@ if {$hold_margin ne ""} {
         write_stage 6_route
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $build/6_route.spef
+        read_spef $build/6_route.spef
         puts [format "hold on extracted wires after the hold buffers: %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
     }
 }
