@@ -29,10 +29,6 @@ PATCH_LOAD_FLOPS = u_pursuit.g_point*.u_point.cand_word\[4\]*
 # 12 ps in repair left +0.8 ps after about 700 more hold buffers, so repair on the extracted wires takes the rest.
 EXTRACTED_HOLD_MARGIN = 5
 
-# every pin where release 1.0's base layout has it, read from that layout's DEF (scripts/pin_places.py): the
-# pin placer's own choice differed in 289 of 351 pins (run R17)
-PIN_PLACES = flow/pins_release_1.0.tsv
-
 # the four-state check at the grade's period, with both resets held for the specification's minimum of 64 ns,
 # 77 core cycles at 833.333 ps (the locked bench holds the core reset for 72 core cycles, 59.9 ns here)
 XCHECK_ARGS = +period_ns=$(CORE_PERIOD_NS) +reset_core_cycles=77

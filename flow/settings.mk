@@ -39,8 +39,9 @@ TAP_DISTANCE = 25
 ROW_MIN_WIDTH = 5.4
 PIN_LAYER_HORIZONTAL = M4
 PIN_LAYER_VERTICAL = M5
-# a file of every pin's place (scripts/pin_places.py), for a layout that keeps another's pins; empty: pins by interface
-PIN_PLACES =
+# every pin where release 1.0's base layout has it (scripts/pin_places.py read that layout's DEF), so that
+# a layout of changed logic keeps the integration's pins; empty: the pin placer places them by interface
+PIN_PLACES = flow/pins_release_1.0.tsv
 
 # power grid
 PDN_STRAP_PITCH_M5 = 2.16
