@@ -15,9 +15,29 @@ gds = "$build/final/csi_engine.gds"
 [frozen]
 start = "$base/final/csi_engine.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.staged*", "u_settings_sync.commit_data*", "u_settings_sync.active*", "u_ingest.captured*",
-          "u_records.settings*", "u_pursuit.budget_left*", "u_pursuit.g_point*.u_point.*_budget_short*"]
-reason = "the 80 registers of the budget are new sinks on existing leaves of their units' clocks; no clock cell is added or moved"
+except = [
+    "u_regs.staged[168]$_DFFE_PP_", "u_regs.staged[169]$_DFFE_PP_", "u_regs.staged[170]$_DFFE_PP_", "u_regs.staged[171]$_DFFE_PP_",
+    "u_regs.staged[172]$_DFFE_PP_", "u_regs.staged[173]$_DFFE_PP_", "u_regs.staged[174]$_DFFE_PP_", "u_regs.staged[175]$_DFFE_PP_",
+    "u_settings_sync.commit_data[168]$_DFFE_PP_", "u_settings_sync.commit_data[169]$_DFFE_PP_", "u_settings_sync.commit_data[170]$_DFFE_PP_", "u_settings_sync.commit_data[171]$_DFFE_PP_",
+    "u_settings_sync.commit_data[172]$_DFFE_PP_", "u_settings_sync.commit_data[173]$_DFFE_PP_", "u_settings_sync.commit_data[174]$_DFFE_PP_", "u_settings_sync.commit_data[175]$_DFFE_PP_",
+    "u_settings_sync.active[168]$_DFFE_PP_", "u_settings_sync.active[169]$_DFFE_PP_", "u_settings_sync.active[170]$_DFFE_PP_", "u_settings_sync.active[171]$_DFFE_PP_",
+    "u_settings_sync.active[172]$_DFFE_PP_", "u_settings_sync.active[173]$_DFFE_PP_", "u_settings_sync.active[174]$_DFFE_PP_", "u_settings_sync.active[175]$_DFFE_PP_",
+    "u_ingest.captured[168]$_DFFE_PP_", "u_ingest.captured[169]$_DFFE_PP_", "u_ingest.captured[170]$_DFFE_PP_", "u_ingest.captured[171]$_DFFE_PP_",
+    "u_ingest.captured[172]$_DFFE_PP_", "u_ingest.captured[173]$_DFFE_PP_", "u_ingest.captured[174]$_DFFE_PP_", "u_ingest.captured[175]$_DFFE_PP_",
+    "u_records.settings[0][168]$_DFFE_PP_", "u_records.settings[0][169]$_DFFE_PP_", "u_records.settings[0][170]$_DFFE_PP_", "u_records.settings[0][171]$_DFFE_PP_",
+    "u_records.settings[0][172]$_DFFE_PP_", "u_records.settings[0][173]$_DFFE_PP_", "u_records.settings[0][174]$_DFFE_PP_", "u_records.settings[0][175]$_DFFE_PP_",
+    "u_records.settings[1][168]$_DFFE_PP_", "u_records.settings[1][169]$_DFFE_PP_", "u_records.settings[1][170]$_DFFE_PP_", "u_records.settings[1][171]$_DFFE_PP_",
+    "u_records.settings[1][172]$_DFFE_PP_", "u_records.settings[1][173]$_DFFE_PP_", "u_records.settings[1][174]$_DFFE_PP_", "u_records.settings[1][175]$_DFFE_PP_",
+    "u_records.settings[2][168]$_DFFE_PP_", "u_records.settings[2][169]$_DFFE_PP_", "u_records.settings[2][170]$_DFFE_PP_", "u_records.settings[2][171]$_DFFE_PP_",
+    "u_records.settings[2][172]$_DFFE_PP_", "u_records.settings[2][173]$_DFFE_PP_", "u_records.settings[2][174]$_DFFE_PP_", "u_records.settings[2][175]$_DFFE_PP_",
+    "u_records.settings[3][168]$_DFFE_PP_", "u_records.settings[3][169]$_DFFE_PP_", "u_records.settings[3][170]$_DFFE_PP_", "u_records.settings[3][171]$_DFFE_PP_",
+    "u_records.settings[3][172]$_DFFE_PP_", "u_records.settings[3][173]$_DFFE_PP_", "u_records.settings[3][174]$_DFFE_PP_", "u_records.settings[3][175]$_DFFE_PP_",
+    "u_pursuit.budget_left[0]$_DFFE_PP_", "u_pursuit.budget_left[1]$_DFFE_PP_", "u_pursuit.budget_left[2]$_DFFE_PP_", "u_pursuit.budget_left[3]$_DFFE_PP_",
+    "u_pursuit.budget_left[4]$_DFFE_PP_", "u_pursuit.budget_left[5]$_DFFE_PP_", "u_pursuit.budget_left[6]$_DFFE_PP_", "u_pursuit.budget_left[7]$_DFFE_PP_",
+    "u_pursuit.g_point[0].u_point.port_budget_short$_DFF_P_", "u_pursuit.g_point[0].u_point.basis_budget_short$_DFF_P_", "u_pursuit.g_point[1].u_point.port_budget_short$_DFF_P_", "u_pursuit.g_point[1].u_point.basis_budget_short$_DFF_P_",
+    "u_pursuit.g_point[2].u_point.port_budget_short$_DFF_P_", "u_pursuit.g_point[2].u_point.basis_budget_short$_DFF_P_", "u_pursuit.g_point[3].u_point.port_budget_short$_DFF_P_", "u_pursuit.g_point[3].u_point.basis_budget_short$_DFF_P_"
+]
+reason = "exactly the 80 new registers of the budget (bits 175:168 of each copy of the settings, budget_left and the eight budget flags), which are new sinks on existing leaves of their units' clocks; no clock cell is added or moved"
 
 [[goal]]
 figure = "eco_cells"
