@@ -181,15 +181,43 @@ eco-checks: eco-clock-check eco-scan-shift eco-check-floorplan eco-xcheck eco-re
 .PHONY: eco-trace-compare eco-trace-compare-netlist eco-pick-bound eco-xcheck eco-reset-check eco-clock-check eco-scan-shift \
     eco-check-floorplan eco-checks
 
-# the SLVT share of the ECO layout's cells, read from its routed DEF as the gate reads the base's; its timing
-# and router checks are sign-off's (eco-signoff-run, eco-clock-check)
+# the ECO layout's figures, read as the gate reads the base's: cells and SLVT share from its routed DEF, router
+# violations from the last report of the ECO stage, and timing of both modes on its extracted routes
+# The timing reports are written again each time, since make would keep an earlier ECO layout's by their dates
+# (the ECO database is not remade from here).
 eco-gate:
-	@test -f $(ECO_B)/6_route.def || { echo "eco-gate: no ECO layout in $(ECO_B)"; exit 1; }
+	@test -f $(ECO_B)/6_route.def -a -f $(ECO_B)/6_route.spef || \
+	    { echo "eco-gate: no ECO layout in $(ECO_B)"; exit 1; }
+	rm -f $(ECO_B)/reports/timing_func.txt $(ECO_B)/reports/timing_shift.txt
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO_B) -o $(ECO_B)/6_route.odb report
 	$(PYTHON) flow/metrics.py $(ECO_B) > $(ECO_B)/metrics.txt
 	$(PYTHON) scripts/ci_gate.py $(ECO_B)/metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT) \
 	    --require=cells,slvt_share,utilization
 
-.PHONY: eco-gate
+# copies of the ECO layout's figures with a setup miss and with a hold miss, and bad copies of its reports as
+# in gate-selftest, each of which the gate must reject
+ECO_GATE_SELFTEST = $(ECO_DIR)/gate_selftest
+
+eco-gate-selftest:
+	@test -s $(ECO_B)/metrics.txt || { echo "eco-gate-selftest: run make eco-gate first"; exit 1; }
+	@mkdir -p $(ECO_GATE_SELFTEST)
+	@for figure in func_setup_wns_clk_core_ps shift_hold_wns_clk_core_ps; do \
+	    grep -q "^$$figure " $(ECO_B)/metrics.txt || \
+	        { echo "eco-gate-selftest: no $$figure in $(ECO_B)/metrics.txt"; exit 1; }; \
+	    sed "s/^$$figure .*/$$figure -2.0/" $(ECO_B)/metrics.txt > $(ECO_GATE_SELFTEST)/$$figure.txt; \
+	    if $(PYTHON) scripts/ci_gate.py $(ECO_GATE_SELFTEST)/$$figure.txt signoff/pending --slvt-limit=$(SLVT_LIMIT) \
+	        --require=cells,slvt_share,utilization > $(ECO_GATE_SELFTEST)/$$figure.log; then \
+	        echo "eco-gate-selftest FAIL: the gate passed $$figure at -2.0 ps"; exit 1; fi; \
+	    grep "^FAIL   flow_$$figure:" $(ECO_GATE_SELFTEST)/$$figure.log || \
+	        { cat $(ECO_GATE_SELFTEST)/$$figure.log; echo "eco-gate-selftest FAIL: the gate named no $$figure miss"; \
+	        exit 1; }; \
+	done
+	$(PYTHON) scripts/gate_selftest.py $(ECO_B) --scratch $(ECO_GATE_SELFTEST) --gate=--slvt-limit=$(SLVT_LIMIT) \
+	    --gate=--require=cells,slvt_share,utilization
+	@echo "eco-gate-selftest PASS: the gate rejected a setup and a hold miss in the ECO layout's figures" \
+	    "and every bad copy of its reports"
+
+.PHONY: eco-gate eco-gate-selftest
 
 # cells added, resized and moved against the base layout, as sign-off counts them
 eco-count:

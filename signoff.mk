@@ -43,29 +43,29 @@ trace-compare-routed:
 	@test -s $(VIEWS)/$(VIEW_NAME).v || { echo "trace-compare-routed: no netlist in $(VIEWS), run make views"; exit 1; }
 	$(MAKE) trace-compare-netlist NETLIST=$(VIEWS)/$(VIEW_NAME).v
 
-# Release 1.0's layouts of the 1,120 MHz grade: its base and ECO DEFs must stay the files that it shipped.
-RELEASE_1_0_DEFS = signoff/release_1.0_defs.md5
+# Both revisions' signed-off DEFs of each grade, which a rebuild must reproduce exactly.
+LAYOUT_DEFS = signoff/$(GRADE_NAME)_defs.md5
 
-release-defs:
-	md5sum -c $(RELEASE_1_0_DEFS)
+layout-defs:
+	md5sum -c $(LAYOUT_DEFS)
 
 # a copy of the sums with one digit changed, which the check must reject
-release-defs-selftest:
+layout-defs-selftest:
 	@mkdir -p build/verify
-	sed '1s/^./0/;1s/^00/01/' $(RELEASE_1_0_DEFS) > build/verify/bad_release_defs.md5
-	@if md5sum -c build/verify/bad_release_defs.md5; then \
-	    echo "release-defs-selftest FAIL: the check passed a changed sum"; exit 1; \
-	else echo "release-defs-selftest PASS: the check rejected a changed sum"; fi
+	sed '1s/^./0/;1s/^00/01/' $(LAYOUT_DEFS) > build/verify/bad_layout_defs$(GRADE_TAG).md5
+	@if md5sum -c build/verify/bad_layout_defs$(GRADE_TAG).md5; then \
+	    echo "layout-defs-selftest FAIL: the check passed a changed sum"; exit 1; \
+	else echo "layout-defs-selftest PASS: the check rejected a changed sum"; fi
 
 # The 1,200 MHz grade keeps release 1.0's outline and pins, which its sign-off compares with the 1,120 MHz base
-# layout (built here first, and checked against release 1.0's sums); the 1,120 MHz grade checks its own sums
-# once its layouts are built.
+# layout, built here first and checked against that grade's signed-off sum.
 grade-reference:
 	$(MAKE) --no-print-directory GRADE=1120 BUILD_DIR=build/csi_engine flow
-	md5sum -c --ignore-missing $(RELEASE_1_0_DEFS) | grep -q 'csi_engine/6_route.def: OK' || \
-	    { md5sum -c --ignore-missing $(RELEASE_1_0_DEFS); echo "grade-reference: the 1,120 MHz base DEF is not release 1.0's"; exit 1; }
+	md5sum -c --ignore-missing signoff/csi_engine_defs.md5 | grep -q '^build/csi_engine/6_route.def: OK' || \
+	    { md5sum -c --ignore-missing signoff/csi_engine_defs.md5; \
+	    echo "grade-reference: the 1,120 MHz base DEF is not the signed-off one"; exit 1; }
 
-.PHONY: release-defs release-defs-selftest grade-reference
+.PHONY: layout-defs layout-defs-selftest grade-reference
 
 # sign-off's frozen check alone, for CI: at 1,200 MHz the pins, their order and the outline against the
 # 1,120 MHz base layout

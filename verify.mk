@@ -158,7 +158,8 @@ docs-check-selftest:
 gate: $(B)/metrics.txt
 	$(PYTHON) scripts/ci_gate.py $(B)/metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT)
 
-# a copy of the figures with a hold miss and too many SLVT cells, which the gate must reject
+# copies of the figures with a hold miss and too many SLVT cells, and with too many in the ECO layout's form,
+# and bad copies of the layout's reports (scripts/gate_selftest.py), each of which the gate must reject
 gate-selftest: $(B)/metrics.txt
 	@mkdir -p $(V)/gate
 	sed -e 's/^func_hold_wns_clk_core_ps .*/func_hold_wns_clk_core_ps -3.0/' -e 's/^slvt_share .*/slvt_share 0.400/' \
@@ -166,8 +167,11 @@ gate-selftest: $(B)/metrics.txt
 	@if $(PYTHON) scripts/ci_gate.py $(V)/gate/bad_metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT); then \
 	    echo "gate-selftest FAIL: the gate passed a hold miss and an SLVT share of 40%"; exit 1; \
 	else echo "gate-selftest: the gate rejected the bad figures"; fi
-	grep -v '^func_\|^shift_\|^drc_' $(B)/metrics.txt | sed 's/^slvt_share .*/slvt_share 0.330/' > $(V)/gate/bad_eco_metrics.txt
+	sed 's/^slvt_share .*/slvt_share 0.330/' $(B)/metrics.txt > $(V)/gate/bad_eco_metrics.txt
 	@if $(PYTHON) scripts/ci_gate.py $(V)/gate/bad_eco_metrics.txt signoff/pending --slvt-limit=$(SLVT_LIMIT) \
-	    --require=cells,slvt_share,utilization; then \
-	    echo "gate-selftest FAIL: the ECO layout's gate passed an SLVT share of 33%"; exit 1; \
-	else echo "gate-selftest PASS: the gate rejected the bad figures, and an SLVT share of 33% in the ECO layout's form"; fi
+	    --require=cells,slvt_share,utilization > $(V)/gate/bad_eco_metrics.log; then \
+	    echo "gate-selftest FAIL: the ECO layout's gate passed an SLVT share of 33%"; exit 1; fi
+	grep "^FAIL   flow_slvt_share:" $(V)/gate/bad_eco_metrics.log
+	$(PYTHON) scripts/gate_selftest.py $(B) --scratch $(V)/gate/layouts$(GRADE_TAG) --gate=--slvt-limit=$(SLVT_LIMIT)
+	@echo "gate-selftest PASS: the gate rejected the bad figures, an SLVT share of 33% in the ECO layout's form" \
+	    "and every bad copy of the reports"

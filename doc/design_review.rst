@@ -344,13 +344,14 @@ prefix G sets them apart from the first review's rows.
      - An RTL change justified by a 1,200 MHz report would rebuild the
        1,120 MHz grade's base and invalidate the shipped ECO layout (397 of
        400 cells), which is frozen against that base.
-     - Both grades keep release 1.0's RTL; a change that the faster grade
+     - Both grades share one RTL; a change that only the faster grade
        needs would be a patch applied to a copy, as the ECO is. None was
-       needed (runs R14 to R17). The 1,120 MHz layouts stay release 1.0's
-       files.
-     - ``release-defs``, a step of make signoff and of CI, compares both
-       1,120 MHz DEFs with release 1.0's sums and rejects a changed sum
-       (``release-defs-selftest``); the 1,200 MHz sign-off's grade-reference
+       needed (runs R14 to R17). A change to the shared RTL lays out all
+       four layouts again, each ECO on its grade's new base, and both bases
+       keep release 1.0's pins.
+     - ``layout-defs``, a step of make signoff and of CI, compares each
+       grade's two DEFs with their signed-off sums and rejects a changed sum
+       (``layout-defs-selftest``); the 1,200 MHz sign-off's grade-reference
        step rebuilds the 1,120 MHz base and checks its sum
    * - G13
      - high

@@ -9,9 +9,9 @@ GRADE_DESIGN = design.json
 TRACE_BASELINE = tests/baseline
 ECO_BASELINE = tests/baseline_eco
 
-# steps of make signoff before the flow, and after the ECO layout: the release 1.0 DEFs' sums
+# steps of make signoff before the flow: none; and after the ECO layout: both DEFs' signed-off sums
 GRADE_STEPS =
-GRADE_ECO_STEPS = release-defs
+GRADE_ECO_STEPS = layout-defs
 
 # the four-state check's clock and reset: its defaults, 892 ps and 64.1 ns
 XCHECK_ARGS =

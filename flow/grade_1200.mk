@@ -17,9 +17,9 @@ CLOCK_LATENCY_MAX = 416
 FP_CORE_SIZE = 384.48 192.24
 
 # steps of make signoff before the flow: the 1,120 MHz base layout, whose outline and pins the sign-off
-# compares; and after the ECO layout: none
+# compares; and after the ECO layout: both DEFs' signed-off sums
 GRADE_STEPS = grade-reference
-GRADE_ECO_STEPS =
+GRADE_ECO_STEPS = layout-defs
 
 # the registers of the ECO's budget path whose loads the patch doubles: cand_word[4] of each point
 PATCH_LOAD_FLOPS = u_pursuit.g_point*.u_point.cand_word\[4\]*

@@ -1,6 +1,12 @@
 #!/usr/bin/env python3
+import math
 import sys
 from pathlib import Path
+
+# figures of every routed layout, base or ECO: the router's violations in the last report of the stage, and
+# worst slack of each clock in both modes
+ROUTED = ["drc_violations"] + [f"{mode}_{check}_wns_{clock}_ps" for mode in ("func", "shift")
+                               for check in ("setup", "hold") for clock in ("clk_core", "clk_ctrl")]
 
 
 def pending_keys(path):
@@ -11,6 +17,13 @@ def pending_keys(path):
             if fields and not fields[0].startswith("#"):
                 keys.add(fields[0])
     return keys
+
+
+def number(value):
+    try:
+        return float(value)
+    except ValueError:
+        return None
 
 
 def main():
@@ -34,12 +47,26 @@ def main():
             return 1
         metrics[fields[0]] = fields[1]
 
-    # the flow's figures of a whole layout; --require names others, as for the ECO layout, whose timing and
-    # router checks are sign-off's
+    # A figure from a missing or unreadable report fails whatever the list of open items says, and so does a
+    # clock of a routed layout without timed paths (nan).
+    unread = [key for key, value in metrics.items() if key.endswith("_timing_report") and value != "read"]
+    unread += [key for key, value in metrics.items() if "_wns_" in key and number(value) is None]
+    unread += [key for key in ROUTED[1:] if key in metrics and math.isnan(number(metrics[key]) or 0)]
+    if "drc_violations" in metrics and not metrics["drc_violations"].isdigit():
+        unread.append("drc_violations")
+    if unread:
+        for key in unread:
+            print(f"unread {key} {metrics[key]}")
+        print(f"GATE FAIL: {len(unread)} figures unread")
+        return 1
+
+    # the figures of the whole layout, or those that --require names, as for the ECO layout's cell count;
+    # the routed figures are required either way
     required = ["func_setup_wns_clk_core_ps", "func_hold_wns_clk_core_ps", "shift_hold_wns_clk_core_ps",
                 "func_setup_wns_clk_ctrl_ps", "drc_violations", "utilization", "slvt_share"]
     if requires:
         required = [key for key in requires[0].split(",") if key]
+    required += [key for key in ROUTED if key not in required]
     missing = [key for key in required if key not in metrics]
     if missing:
         print(f"GATE FAIL: metrics lack {' '.join(missing)}")
@@ -49,10 +76,9 @@ def main():
     for key, value in metrics.items():
         if "_wns_" in key and value != "nan" and float(value) < 0:
             failures.append((f"flow_{key}", f"{key} = {value}"))
-    if "drc_violations" in required and not metrics["drc_violations"].isdigit():
-        failures.append(("flow_drc_violations", f"router violations unread ({metrics['drc_violations']})"))
-    elif "drc_violations" in required and int(metrics["drc_violations"]) != 0:
-        failures.append(("flow_drc_violations", f"router violations = {metrics['drc_violations']}"))
+    if int(metrics["drc_violations"]) != 0:
+        failures.append(("flow_drc_violations",
+                         f"router violations = {metrics['drc_violations']} in {metrics.get('drc_report', '?')}"))
 
     if "slvt_share" not in required:
         print("GATE FAIL: the SLVT share is not among the required figures")
