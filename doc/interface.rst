@@ -3,7 +3,8 @@ CSI engine interface
 
 The engine has two clock domains. The estimate and report streams run on
 clk_core, the register port on clk_ctrl, and the two clocks are
-asynchronous. Every input goes to a flop and every output comes from a flop.
+asynchronous. Every input goes to a flop, and every output comes from a flop
+(est_tready through one gate with the core reset's synchronizer).
 The arithmetic behind the streams is in `spec.rst <spec.rst>`__.
 
 Two revisions ship with the same ports, pins and timing views of the ports.
@@ -143,12 +144,14 @@ may lower est_tready at any cycle, and the source may hold est_tvalid low for
 any number of cycles. est_tdata and est_tlast are ignored while est_tvalid
 is 0.
 
-est_tready is 0 while the core is in reset, while ingest waits for a free
-record entry before a report's first beat, while the raw buffer of the point
-being received is still read by projection, and while the first beat of a
-report waits for its point's raw buffer. Every such wait reaches back from
-the report stream, so rpt_tready held at 0 eventually holds est_tready at 0,
-and no beat or report word is lost or reordered under any backpressure.
+est_tready is 0 while the core is in reset. Outside a reset a beat has to
+wait in ingest when it is a report's first beat and no record entry is
+free, or a point's first beat while projection still reads that point's raw
+buffer for the previous report. est_tready falls up to two beats after the
+beat that has to wait, and those beats wait in ingest's input registers.
+Every such wait reaches back from the report stream, so rpt_tready held at 0
+eventually holds est_tready at 0, and no beat or report word is lost or
+reordered under any backpressure.
 
 Reports leave in the order in which their first beats arrived. The format
 of the words is in `spec.rst <spec.rst>`__, Report.
@@ -168,10 +171,13 @@ A transfer is a four-phase handshake on clk_ctrl.
    reg_req at 0. The master raises the next request only after it has seen
    reg_ack at 0.
 
-A master must not lower reg_req before reg_ack rises. While the control
-domain is in reset, reg_ack is 0 and no request is taken. A request that is
-held at 1 across the end of a control reset is taken in the first cycle
-after the reset.
+A master must not lower reg_req before reg_ack rises. In a control reset no
+request is taken from edge 3 on (edges as numbered under Resets), and
+reg_ack is 0 from edge 3 until the domain leaves reset. reg_ack can still
+be 1 at edge 3 as the acknowledge of a transfer taken at edge 2 or before,
+whose write took effect when reg_ack rose. The reset lowers it without
+waiting for reg_req to fall. A request that is held at 1 across the end of
+a control reset is taken in the first cycle after the reset.
 
 Registers
 ---------
@@ -248,7 +254,7 @@ do addresses not listed. The staged settings read back as written.
      - 15:0, 31:16
      - R
      - 0
-     - reports sent, error reports sent
+     - reports sent (error reports included), error reports sent
 
 The settings rows 0x0000 to 0x000F, and BUDGET in the ECO revision, are
 the staged set. Writing 1 to COMMIT checks it, and any budget is accepted.
@@ -260,7 +266,8 @@ has returned to idle.
 
 While busy is 1:
 
-* a write to the staged set is acknowledged, not applied, and sets
+* a write to any address from 0x0000 to 0x000F, unlisted ones included, or
+  to BUDGET in the ECO revision, is acknowledged, not applied, and sets
   write_refused;
 * a second commit is held, and starts when the first completes; further
   commits while one is held merge with it;
@@ -298,14 +305,15 @@ Where requests can meet, the outcome is fixed as follows.
      - held until the first completes
    * - register port
      - any access during a control reset
-     - not taken, no acknowledge
+     - not taken from edge 3 on, as given under Resets
    * - register port
      - any access during a core reset alone
      - served; a commit stays busy until the core has left reset and taken
        the set
    * - raw buffer
      - ingest write of report N+1, projection read of report N
-     - est_tready is 0 until projection has finished with that buffer
+     - the point's first beat waits in ingest until projection has finished
+       with that buffer, and est_tready falls up to two beats later
    * - active set
      - a core reset
      - returns to the defaults; the next report uses them unless a commit
@@ -320,17 +328,29 @@ Resets
    * - Reset
      - Effect
    * - rst_core_n alone
-     - every report in flight is abandoned, est_tready and rpt_tvalid are 0,
-       the active set and the counters return to their defaults, and a
-       partly sent report is not finished; staged settings and register
-       contents are kept
+     - every report in flight is abandoned, est_tready is 0 from edge 2 and
+       rpt_tvalid from edge 3, the active set and the counters return to
+       their defaults, and a partly sent report is not finished; staged
+       settings and register contents are kept
    * - rst_ctrl_n alone
-     - registers return to their defaults, reg_ack is 0, a pending commit is
-       dropped unless the core has already seen its request, in which case it
-       takes effect whole; the core keeps its active set and finishes its
-       reports
+     - registers return to their defaults, reg_ack is 0 from edge 3, a
+       pending commit is dropped unless the core has already seen its
+       request, in which case it takes effect whole; the core keeps its
+       active set and finishes its reports
    * - both
      - everything returns to its defaults
+
+Edges are counted on the domain's clock from the fall of its reset port, as
+1, 2, 3 and on. Each reset enters through a two-flop synchronizer whose
+second stage takes the reset at edge 2, and the domain is in reset from
+edge 2 until the synchronizer's output is released. That output holds
+est_tready at 0 from edge 2 on, so no beat transfers at edge 3 or later.
+Beats taken at edges 1 and 2 belong to the report that the reset abandons
+and are dropped. rpt_tvalid and reg_ack are cleared by the reset at edge 3,
+and a 1 set before then is still there at edge 3. A report word can
+transfer at edge 3 as part of the partly sent report, which is abandoned,
+and reg_ack can be 1 at edge 3 for a transfer already acknowledged. Both
+are 0 from edge 3 until the domain leaves reset.
 
 A reset must last at least 16 clk_ctrl cycles (64 ns, 72 clk_core cycles),
 with both clocks running. The first report after a core reset must start

@@ -297,8 +297,9 @@ largest P, and Pmax is its P. Each atom then gets:
              8 + m     if yI <  0 and yQ <  0
              (16 - m) mod 16 otherwise
 
-  815 and 2737 are 4096 times tan(pi/16) and tan(3 pi/16), rounded, so the
-  code is the 16-PSK phase, in steps of 22.5 degrees. The strongest atom
+  815 and 2737 are 4096 times tan(pi/16) and tan(3 pi/16), rounded. The
+  rule above decides the code, which is the nearest 16-PSK phase (steps of
+  22.5 degrees) except within the rounding of a boundary. The strongest atom
   gets phase 0.
 
 The layer's bitmap marks the atoms whose amplitude code is not 0, and each
@@ -343,11 +344,12 @@ Errors
 
 A report whose ``est_tlast`` comes before its last expected beat is closed at
 that beat. A report whose last expected beat has no ``est_tlast`` is closed
-at the next beat that has one, and the beats in between are accepted and
-dropped. Either way the report becomes a single header word with the error
-bit set, the mask, score and atom count 0, and the rank of its record. It
-keeps its place in the order of reports, and the error counter in the
-status register counts it.
+at that expected beat, and the beats after it are accepted and dropped up to
+and including the next beat with ``est_tlast`` (the closing beat), so its
+header can leave before the closing beat arrives. Either way the report
+becomes a single header word with the error bit set, the mask, score and
+atom count 0, and the rank of its record. It keeps its place in the order
+of reports, and the error field of REPORTS (0x0013) counts it.
 
 Clocks, modes and resets
 ------------------------
@@ -369,7 +371,9 @@ Clocks, modes and resets
      - the register file and its side of the crossings
 
 The two clocks are asynchronous. In the functional mode (``func``) scan_en
-and scan_mode are 0. In the scan shift mode (``shift``) both clocks run at
+and scan_mode are 0. Either clock may be held low between register
+transfers, outside a reset. The crossings (a commit and the counters)
+complete once both run. In the scan shift mode (``shift``) both clocks run at
 100 MHz with 30 ps and 8 ps of uncertainty, and scan_en and scan_mode are 1.
 Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
 hold, with 5% on-chip variation. The SRAM macros have a typical view only,
@@ -385,14 +389,15 @@ synchronized reset, so that every gate is open throughout a reset. In
 scan_mode the synchronizer outputs follow the reset ports.
 
 A core reset alone abandons every report in flight and holds est_tready and
-rpt_tvalid low. The register file and its staged settings are kept, but the
-active set returns to the defaults, and software must commit again before the
-next report if it wants other settings. The report sequence number and the
-status counters restart at 0. A control reset alone returns the registers
-to their defaults and holds reg_ack low. The core keeps its active settings
-and finishes its reports. Data that crosses between the domains is held in
-transfer registers with no reset, so a reset drops only a request, and a
-commit written just before a control reset takes effect whole or not at all.
+rpt_tvalid low, from the edges that the interface gives under Resets. The
+register file and its staged settings are kept, but the active set returns
+to the defaults, and software must commit again before the next report if it
+wants other settings. The report sequence number and the counts of REPORTS
+restart at 0. A control reset alone returns the registers to their defaults
+and holds reg_ack low. The core keeps its active settings and finishes its
+reports. Data that crosses between the domains is held in transfer registers
+with no reset, so a reset drops only a request, and a commit written just
+before a control reset takes effect whole or not at all.
 
 A reset must last at least 16 clk_ctrl cycles (64 ns, 72 clk_core cycles)
 with both clocks running. The longest sequence it must clear is a four-phase
@@ -464,12 +469,13 @@ is released by its last reader:
   has released that half of the coefficient banks (report N-2 done);
 * energy of a report's first point waits until pursuit has released that
   half of the energy store;
-* ingest holds est_tready low before a point's first beat while projection
-  of the previous report still reads that point's raw buffer, and before a
-  report's first beat while no record entry is free.
+* ingest holds a point's first beat while projection of the previous
+  report still reads that point's raw buffer, and a report's first beat
+  while no record entry is free.
 
-An accepted first beat waits in ingest's input register, with its captured
-settings, until the raw buffer of the report's first point is free. Every
+A held beat waits in ingest's input registers, a report's first beat with
+its captured settings. est_tready falls up to two beats after the beat that
+has to wait, and those beats wait in the input registers too. Every
 report, an error report included, takes a record entry and passes through
 every unit in order. A unit that has no work for a report (an error report)
 passes it on and releases whatever half it holds. Ingest (2,048 cycles) and
@@ -1030,8 +1036,12 @@ a layer word with strongest index 0 and 0 coded atoms, followed by two zero
 bitmap words and no code words, so the report has ``4 + 3 x rank`` words.
 With a budget of 0 every subset scores ``-penalty x |m|``, and the first
 enabled subset of two points wins the tie. A budget of 1 to 127 ends some
-subsets early and gives fewer atoms than the limits allow, and a report is
-never longer or slower than in the base revision.
+subsets early and gives fewer atoms than the limits allow, and a subset
+never takes more picks than in the base revision. A report can still be
+longer than in the base revision. The amplitude codes count against the
+strongest selected atom, and where the budget keeps a strong atom out, more
+of the other atoms get a nonzero code. No report exceeds the format's 42
+words (rank 2 with 128 coded atoms in each layer).
 
 Error reports and reports with fewer than two enabled points make no picks,
 so the budget does not affect them.
