@@ -46,22 +46,23 @@ reset-check:
 	tail -3 $(V)/reset_check$(GRADE_TAG).log
 	grep -q "RESET CHECK PASS" $(V)/reset_check$(GRADE_TAG).log
 
-# a copy of the RTL without the ready mend, which the bench must reject for a beat taken in reset
+# copies of the RTL that take a beat or a register request in reset, which the bench must reject for that
 RESET_FAULT = $(V)/reset_fault$(GRADE_TAG)
+RESET_FAULTS = reset_ready_unmended:"while the synchronized core reset is active" \
+    reset_request_taken:"while the synchronized control reset is active"
 
 reset-check-selftest:
-	rm -rf $(RESET_FAULT) && mkdir -p $(RESET_FAULT)
-	cp -r rtl $(RESET_FAULT)/
-	patch -s -p1 --no-backup-if-mismatch -d $(RESET_FAULT) < tests/faults/reset_ready_unmended.patch
-	@if $(MAKE) --no-print-directory reset-check RTL_FILES="$(addprefix $(RESET_FAULT)/,$(RTL_FILES))" V=$(RESET_FAULT) \
-	    > $(RESET_FAULT)/make.log 2>&1; then \
-	    echo "reset-check-selftest FAIL: the bench passed the RTL without the ready mend"; exit 1; fi
-	@grep -q "while the synchronized core reset is active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log || { \
-	    tail -5 $(RESET_FAULT)/make.log; \
-	    echo "reset-check-selftest FAIL: the bench failed, but not on a beat taken in reset"; exit 1; }
-	@grep -m 3 "while the synchronized core reset is active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log
-	@grep "at an edge with the synchronized core reset active" $(RESET_FAULT)/reset_check$(GRADE_TAG).log
-	@echo "reset-check-selftest PASS: the bench rejected the RTL without the ready mend"
+	@for fault in $(RESET_FAULTS); do \
+	    name=$${fault%%:*}; message=$${fault#*:}; copy=$(RESET_FAULT)/$$name; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/ || exit 1; \
+	    patch -s -p1 --no-backup-if-mismatch -d $$copy < tests/faults/$$name.patch || exit 1; \
+	    if $(MAKE) --no-print-directory reset-check RTL_FILES="$(addprefix $$copy/,$(RTL_FILES))" V=$$copy \
+	        > $$copy/make.log 2>&1; then \
+	        echo "reset-check-selftest FAIL: the bench passed the RTL of tests/faults/$$name.patch"; exit 1; fi; \
+	    grep -m 2 "$$message" $$copy/reset_check$(GRADE_TAG).log || { tail -5 $$copy/make.log; \
+	        echo "reset-check-selftest FAIL: the bench failed $$name, but not for the fault it holds"; exit 1; }; \
+	done
+	@echo "reset-check-selftest PASS: the bench rejected a beat and a register request taken in reset"
 
 # cycle-exact comparison with the baseline, and the pick bound
 # the grade's design file: design.json itself at 1,120 MHz, a copy at the grade's period otherwise

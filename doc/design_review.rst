@@ -90,9 +90,10 @@ First review
      - runs reset_core and reset_ctrl (resets at several phases in
        mid-traffic, an access in the first cycle after release);
        ``tb/csi_reset_tb.sv`` (make reset-check and eco-reset-check at both
-       grades: 16 core resets with est_tvalid held at 1, and make
+       grades: 16 core resets with est_tvalid held at 1, 4 of them with a
+       control reset under a held register request; make
        reset-check-selftest, in which the bench fails the RTL without the
-       hold)
+       hold and the RTL whose register handshake ignores the reset)
    * - 8
      - high
      - K = 12 has about 27,600 accumulator flops and 36 multipliers, which

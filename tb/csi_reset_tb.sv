@@ -22,6 +22,7 @@ module csi_reset_tb;
   logic         rpt_tready = 1'b1;
   logic [63:0]  rpt_tdata;
   logic         rpt_tlast;
+  logic         reg_req = 1'b0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic [31:0]  scan_out;
@@ -39,9 +40,9 @@ module csi_reset_tb;
     .rpt_tready(rpt_tready),
     .rpt_tdata(rpt_tdata),
     .rpt_tlast(rpt_tlast),
-    .reg_req(1'b0),
+    .reg_req(reg_req),
     .reg_we(1'b0),
-    .reg_addr(16'd0),
+    .reg_addr(16'h0011),
     .reg_wdata(32'd0),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
@@ -52,7 +53,9 @@ module csi_reset_tb;
   );
 
   logic core_reset;
+  logic ctrl_reset;
   assign core_reset = dut.u_core_reset.rst;
+  assign ctrl_reset = dut.u_ctrl_reset.rst;
 
   // clocks
   real period_ns = 0.892857;
@@ -133,6 +136,36 @@ module csi_reset_tb;
     est_tlast <= next_index % REPORT_BEATS == REPORT_BEATS - 1;
   end
 
+  // register port
+  // Reads of STATUS back to back, so that a request is held at 1 through every control reset. From the
+  // edge after the first at which the synchronized control reset is active, reg_ack must be 0.
+  bit ctrl_reset_before = 1'b0;
+  int ctrl_reset_requests = 0;
+  int ctrl_reset_acks = 0;
+
+  always @(posedge clk_ctrl) begin
+    if (checking) begin
+      if (ctrl_reset !== 1'b0 && ctrl_reset !== 1'b1) begin
+        $error("synchronized control reset unknown at %0t", $realtime);
+        failures++;
+      end else if (ctrl_reset && ctrl_reset_before) begin
+        if (reg_req === 1'b1) ctrl_reset_requests++;
+        if (reg_ack !== 1'b0) begin
+          $error("reg_ack at 1 at %0t, while the synchronized control reset is active since the edge before",
+                 $realtime);
+          ctrl_reset_acks++;
+          failures++;
+        end
+      end
+      ctrl_reset_before <= ctrl_reset === 1'b1;
+      if (reg_ack === 1'b1) begin
+        reg_req <= 1'b0;
+      end else if (reg_req === 1'b0) begin
+        reg_req <= 1'b1;
+      end
+    end
+  end
+
   // a beat of the stream by its place in its report
   function automatic string beat_text(input int index);
     if (index < 0) return "none";
@@ -163,6 +196,7 @@ module csi_reset_tb;
     int first_beat_resets;
     int mid_report_resets;
     int stalled_resets;
+    int requests_before;
     string ctrl_text;
 
     ctrl_resets = 0;
@@ -193,6 +227,7 @@ module csi_reset_tb;
 
       // fall between two core edges
       #(phase_ps * 1.0e-3);
+      requests_before = ctrl_reset_requests;
       ctrl_text = "";
       rst_core_n = 1'b0;
       reset_edge_beats = 0;
@@ -227,6 +262,10 @@ module csi_reset_tb;
                i, phase_ps, ctrl_text, reset_edge_beats, beat_text(last_edge_index), beat_text(edge3_index));
 
       wait_release();
+      if (ctrl_too[i] && ctrl_reset_requests == requests_before) begin
+        $error("reset %0d: no request met the control domain in reset", i);
+        failures++;
+      end
     end
 
     // verdict
@@ -234,6 +273,8 @@ module csi_reset_tb;
              RESETS, ctrl_resets, first_beat_resets);
     $display("%0d beats taken at edges 1 and 2, %0d at an edge with the synchronized core reset active",
              edge_beats, reset_beats);
+    $display("%0d control edges in reset with reg_req at 1, %0d with reg_ack at 1", ctrl_reset_requests,
+             ctrl_reset_acks);
     if (stalled_resets != 0) begin
       $error("%0d resets met a port that had not taken a beat at each of the %0d edges up to edge 2", stalled_resets,
              STEADY_BEATS);
