@@ -194,7 +194,8 @@ class Checker:
         if sorted(index for index, _, _ in chains) != list(range(count)):
             wrong.append(f"chain indexes {sorted(index for index, _, _ in chains)[:4]}.. are not 0 to {count - 1}")
 
-        # repair may put buffers or pairs of inverters into a link of a chain
+        # Repair may put buffers or pairs of inverters into a link of a chain, clock inverters among them
+        # (CKINVDC), which setup repair also takes for long data nets.
         def reaches(net, target, depth=0, inverted=False):
             if not inverted and target in loads.get(net, []):
                 return True
@@ -202,10 +203,10 @@ class Checker:
                 return False
             for owner, pin in loads.get(net, []):
                 item = self.layout.components.get(owner)
-                if not item or pin != "A" or not item["master"].startswith(("BUF", "HB", "INV")):
+                if not item or pin != "A" or not item["master"].startswith(("BUF", "HB", "INV", "CKINVDC")):
                     continue
                 following = pins.get((owner, "Y"))
-                flip = inverted != item["master"].startswith("INV")
+                flip = inverted != item["master"].startswith(("INV", "CKINVDC"))
                 if following and reaches(following, target, depth + 1, flip):
                     return True
             return False
@@ -305,7 +306,7 @@ def selftest(args):
     with open(args.def_file) as source, open(moved, "w") as target:
         text = source.read()
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-        pattern = re.compile(r"(- est_tdata\[0\] .*?PLACED \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
+        pattern = re.compile(r"(- est_tdata\[0\] .*?(?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", re.S)
         text, count = pattern.subn(lambda m: f"{m.group(1)}{int(die.group(3)) // 2} {die.group(4)}{m.group(4)}N", text, 1)
         if count != 1:
             sys.exit("selftest: est_tdata[0] not found in the DEF")
@@ -313,6 +314,22 @@ def selftest(args):
     bad = subprocess.run(command + [moved], capture_output=True, text=True)
     outcomes.append(("moved pin fails", bad.returncode != 0 and "FAIL pin sides" in bad.stdout,
                      [line for line in bad.stdout.splitlines() if line.startswith("FAIL")][:1]))
+
+    # take the scan input of the second flop of the first chain off its net
+    with open(args.chains) as handle:
+        rows = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+    second = rows[0][3] if rows and len(rows[0]) > 3 else None
+    cut = os.path.join(args.scratch, "cut_chain.def")
+    with open(args.def_file) as source, open(cut, "w") as target:
+        text = source.read()
+        if second is not None:
+            text, count = re.subn(r" \( " + re.escape(second) + r" SI \)", "", text, 1)
+        if second is None or count != 1:
+            sys.exit("selftest: the first chain's second flop has no SI pin in the DEF")
+        target.write(text)
+    cut_run = subprocess.run(command + [cut], capture_output=True, text=True)
+    outcomes.append(("chain without a link fails", cut_run.returncode != 0 and "FAIL scan chains" in cut_run.stdout,
+                     [line for line in cut_run.stdout.splitlines() if line.startswith("FAIL")][:1]))
 
     broken = os.path.join(args.scratch, "broken.def")
     with open(broken, "w") as handle:
