@@ -21,10 +21,9 @@ eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
 eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
-views of the clean runs R12 and R13, which are the same files (the ECO
-layout of 397 cells with balanced scan chains, the same DEF as run R11's,
-``make eco-views``), carry these clock
-tree paths at a 20 ps edge at the pin, the same in both modes:
+views of run R20 (the ECO layout of 384 cells with balanced scan chains,
+``make eco-views``) carry these clock tree paths at a 20 ps edge at the pin,
+the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -35,32 +34,36 @@ tree paths at a 20 ps edge at the pin, the same in both modes:
      - clk_ctrl min
      - clk_ctrl max
    * - SS
-     - 314.9 ps
-     - 373.9 ps
-     - 234.0 ps
+     - 305.7 ps
+     - 353.0 ps
+     - 233.7 ps
      - 259.9 ps
    * - TT
-     - 238.3 ps
-     - 278.7 ps
-     - 179.5 ps
+     - 229.5 ps
+     - 259.6 ps
+     - 178.5 ps
      - 196.9 ps
    * - FF
-     - 193.6 ps
-     - 225.8 ps
-     - 147.8 ps
-     - 160.8 ps
+     - 185.1 ps
+     - 209.7 ps
+     - 146.6 ps
+     - 162.1 ps
 
-The latest clk_core paths are 4.5 ps (SS) to 0.9 ps (FF) longer than the
-base's, and the earliest are the same, so a top balanced to one revision's
-views sees at most 4.5 ps more spread from the other. (The views of the
-R8 layout, whose new registers sat up to 86 um from their leaves, read
-382.9 ps at SS; those of R9 and R10, 374.1 ps.) The functional
-clock-to-output times of the ECO views are 461.9 to 847.6 ps at SS and
-263.0 to 464.7 ps at FF, within 1.5 ps of the base's.
+The latest clk_core paths are 0.2 to 0.4 ps longer than the base's and the
+earliest up to 0.8 ps (SS), so a top balanced to one revision's views sees
+at most 0.8 ps of difference from the other. (On release 1.0's base layout,
+whose latest clk_core path read 369.4 ps at SS, the views of the R8 ECO
+layout, whose new registers sat up to 86 um from their leaves, read
+382.9 ps; those of R9 and R10, 374.1 ps.) The ranges of the functional
+clock-to-output times of the ECO views (Views, below) are within 2.6 ps of
+the base's, but single arcs differ by more. At SS est_tready is 67.8 ps
+later (689.9 against 622.1 ps), reg_ack 31.4 ps and reg_rdata up to
+20.1 ps, and at FF 28.7, 15.0 and 8.9 ps, so a top must time each revision
+with its own views.
 
-The ECO layout's worst hold slack was +5.6 ps at FF in its sign-off of
-run R8 (+5.603 ps, the base's own path), of runs R9 and R10 (+5.575 ps) and
-of run R11 (+5.574 ps), so the hold margin below holds for both revisions.
+The ECO layout's worst hold slack in its sign-off of run R20 is +6.9 ps at
+FF (+6.852 ps, the base's own path), so the hold margin below holds for both
+revisions.
 
 Views
 -----
@@ -128,9 +131,36 @@ abstract leaves M1 to M4 open over the monitor's keep-out.
 ``make views`` fails unless every file is written and not empty, no
 written constraint has ``set_driving_cell``, and every clock-to-output arc
 and each clock's minimum period is shorter at TT than at SS and shorter at
-FF than at TT. On the views of run
-R5 the functional clock-to-output times at a 20 ps clock edge and 5 fF are
-460 to 848 ps at SS and 248 to 465 ps at FF.
+FF than at TT. The functional clock-to-output times of the views of run
+R20, at a 20 ps clock edge and 5 fF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core, base
+     - clk_core, ECO
+     - clk_ctrl, base
+     - clk_ctrl, ECO
+   * - SS
+     - 446.9 to 949.4 ps
+     - 447.6 to 949.8 ps
+     - 462.7 to 677.8 ps
+     - 463.4 to 680.4 ps
+   * - TT
+     - 325.1 to 650.2 ps
+     - 325.6 to 650.4 ps
+     - 325.3 to 470.4 ps
+     - 325.7 to 472.2 ps
+   * - FF
+     - 256.1 to 480.8 ps
+     - 256.5 to 480.9 ps
+     - 248.1 to 352.8 ps
+     - 248.3 to 354.2 ps
+
+The latest clk_core arcs are those of scan_out (scan_out[29]), which the
+functional mode does not use. The latest of the other clk_core outputs is
+est_tready, 622.1 ps at SS and 364.8 ps at FF in the base.
 
 Clock insertion delay
 ---------------------
@@ -138,8 +168,8 @@ Clock insertion delay
 The models carry the insertion delay of each clock from its pin to the
 register clock pins. The figures below are the models' earliest and latest
 clock tree paths at a 20 ps edge at the pin, without derates, read from the
-views of the R5 layout (``build/csi_engine``, flow commit 028e0f1). They
-are the same in both modes. The modem's tree balances against them.
+views of the R20 layout (``build/csi_engine``). They are the same in both
+modes. The modem's tree balances against them.
 
 .. list-table::
    :header-rows: 1
@@ -150,30 +180,30 @@ are the same in both modes. The modem's tree balances against them.
      - clk_ctrl min
      - clk_ctrl max
    * - SS
-     - 314.9 ps
-     - 369.4 ps
-     - 233.8 ps
-     - 257.0 ps
+     - 304.9 ps
+     - 352.7 ps
+     - 233.6 ps
+     - 258.8 ps
    * - TT
-     - 238.3 ps
-     - 277.3 ps
-     - 179.3 ps
-     - 195.0 ps
+     - 229.1 ps
+     - 259.4 ps
+     - 178.4 ps
+     - 196.6 ps
    * - FF
-     - 193.6 ps
-     - 224.9 ps
-     - 147.6 ps
-     - 160.4 ps
+     - 185.1 ps
+     - 209.3 ps
+     - 146.5 ps
+     - 161.9 ps
 
 The models give the delay as a table over the edge rate at the pin. The
-clock check of run R5 (``make clock-check``) drives the clock ports through
-the board's BUFx4_ASAP7_75t_R, and read 321.5 to 377.7 ps for clk_core at
+clock check of run R20 (``make clock-check``) drives the clock ports through
+the board's BUFx4_ASAP7_75t_R, and read 310.7 to 360.2 ps for clk_core at
 SS.
 
 Hold margin
 -----------
 
-The block's hold margin is the worst hold slack of its sign-off in run R5.
+The block's hold margin is the worst hold slack of its sign-off in run R20.
 On this kit, hold paths inside a hardened block have read 4 to 6 ps worse in
 flat timing at a top than in the block alone, so the top must allow 6 ps for
 that loss.
@@ -183,19 +213,19 @@ that loss.
 
    * - Item
      - Figure
-   * - worst hold slack in the block, FF, both modes (sign-off, R5)
-     - +5.6 ps
+   * - worst hold slack in the block, FF, both modes (sign-off, R20)
+     - +6.9 ps
    * - loss in flat timing at a top
      - 4 to 6 ps
    * - worst hold slack in the block, expected in flat timing at the top
-     - +1.6 to -0.4 ps
+     - +2.9 to +0.9 ps
 
-The block's margin does not cover the whole loss, and the models hold only
-the port arcs, so hold inside the block must be judged in flat timing at FF
-with ``csi_engine.v`` and ``csi_engine.spef`` read under the block's
-instance. A path inside the block that reads below 0 ps there goes back to
+The block's margin covers the largest loss by only 0.9 ps, and the models
+hold only the port arcs, so hold inside the block must be judged in flat
+timing at FF with ``csi_engine.v`` and ``csi_engine.spef`` read under the
+block's instance. A path inside the block that reads below 0 ps there goes back to
 the block for a hold fix, since the top can't add cells inside it. The worst
-path of R5 runs from u_ingest.stage_data[2] into the write data of raw
+path of R20 runs from u_ingest.stage_data[22] into the write data of raw
 buffer 3.
 
 No top has read these views yet, so neither the models nor the hold figure
@@ -207,7 +237,7 @@ Pins
 .. image:: floorplan.png
    :width: 900
 
-The picture is the placement of run R5 (``make doc/floorplan.png``), with
+The picture is the placement of run R20 (``make doc/floorplan.png``), with
 each standard cell coloured by its unit, the SRAM macros outlined, the
 keep-out hatched and the signal pins marked on their edges.
 
@@ -292,7 +322,7 @@ output, so a chain may invert at each stage; the order and the polarity of
 each chain are written by the flow to ``build/csi_engine/scan/chains.tsv``,
 and for the ECO revision by its stage to ``build/eco/csi_engine/scan/chains.tsv``.
 The clk_core chains hold 1,127 or 1,128 flops in the base revision and
-1,129 or 1,130 in the ECO revision, whose stage rebalances them (run R11);
+1,129 or 1,130 in the ECO revision, whose stage rebalances them (run R20);
 chain 31 holds 453 in the base revision and 469 in the ECO revision. The order within the chains differs between the
 revisions, so a tester takes each revision's own chain file.
 The SRAM macros are not scanned.
@@ -304,15 +334,16 @@ The 1,200 MHz grade (`spec.rst <spec.rst>`__, The 1,200 MHz grade) has the
 same ports, pins, outline, keep-out and macros as release 1.0, so either
 grade takes the same place on the top; sign-off's frozen check found no
 change of pin, pin order or outline against the 1,120 MHz base layout (run
-R19). Its views are written by ``make views GRADE=1200`` and ``make
+R20). Its views are written by ``make views GRADE=1200`` and ``make
 eco-views GRADE=1200`` into ``build/csi_engine_1200/views/`` and
 ``build/eco_1200/csi_engine/views/`` under the names
 ``csi_engine_1200.*`` (for example ``csi_engine_1200_func_SS.lib``), with
 the grade's constraints, whose clk_core period is 833.333 ps and whose
 crossings and reset inputs are bounded by that period.
 
-The views of the R18 layouts, at a 20 ps edge at the pin and the same in
-both modes (``make views GRADE=1200``, which checks them):
+The views of the R20 layouts, at a 20 ps edge at the pin (``make views
+GRADE=1200``, which checks them), have the same clock tree paths in both
+modes. The minimum periods are the functional mode's.
 
 .. list-table::
    :header-rows: 1
@@ -323,24 +354,30 @@ both modes (``make views GRADE=1200``, which checks them):
      - clk_ctrl insertion, base
      - clk_core minimum period, base and ECO
    * - SS
-     - 325.4 to 375.6 ps
-     - 326.1 to 376.5 ps
-     - 260.9 to 281.5 ps
-     - 822.7 and 825.6 ps
+     - 327.2 to 385.0 ps
+     - 327.4 to 385.1 ps
+     - 255.1 to 274.6 ps
+     - 819.4 and 831.4 ps
    * - TT
-     - 244.5 to 279.8 ps
-     - 245.1 to 280.4 ps
-     - 198.2 to 212.0 ps
-     - 590.6 ps
+     - 249.2 to 293.8 ps
+     - 249.2 to 293.8 ps
+     - 193.1 to 206.4 ps
+     - 589.7 and 598.6 ps
    * - FF
-     - 196.8 to 225.7 ps
-     - 196.9 to 226.3 ps
-     - 161.6 to 173.2 ps
-     - 482.7 and 482.2 ps
+     - 204.0 to 241.0 ps
+     - 204.0 to 241.1 ps
+     - 156.6 to 167.3 ps
+     - 507.4 and 507.2 ps
 
-Against release 1.0's views at SS, the grade's latest clk_core path is
-6.2 ps later in the base (375.6 against 369.4 ps) and 2.6 ps later in the
-ECO (376.5 against 373.9 ps), and its earliest 10.5 and 11.2 ps later
-(325.4 and 326.1 against 314.9 ps). The functional clock-to-output times are 450.1 to 811.6 ps
-at SS and 262.4 to 446.0 ps at FF (base). The grade's worst hold at FF is
-+4.1 ps in sign-off (R19), against release 1.0's +5.6 ps.
+The ECO's minimum period at SS leaves 1.9 ps of the 833.333 ps period, as
+its worst setup path does in the router's timing (+2.0 ps, from the core
+reset synchronizer to the enable of a pursuit point's clock gate). Against
+the 1,120 MHz grade's views of run R20 at SS, the grade's latest clk_core
+path is 32.3 ps later in the base (385.0 against 352.7 ps) and 32.1 ps later
+in the ECO (385.1 against 353.0 ps), and its earliest 22.3 and 21.7 ps later
+(327.2 and 327.4 against 304.9 and 305.7 ps). The base's functional
+clock-to-output times are 520.8 to 895.5 ps (clk_core) and 474.9 to 679.5 ps
+(clk_ctrl) at SS, and 303.9 to 471.4 ps and 254.6 to 364.2 ps at FF. The
+grade's worst hold at FF in sign-off (R20) is +6.7 ps in the shift mode, from
+scan_in[7], and +8.5 ps in the functional mode, against the 1,120 MHz
+grade's +6.9 ps in both.

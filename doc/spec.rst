@@ -769,7 +769,7 @@ Budgets
        256x128, 2 mW per other)
    * - SLVT
      - 32% of cells at most
-     - about 9% after synthesis
+     - 10.0% after synthesis (run R20)
    * - clock skew
      - 89 ps at most (10% of the core period), each clock, each corner
      - register and macro clock pins, without derates
@@ -782,12 +782,12 @@ The 1,200 MHz grade
 -------------------
 
 The modem's faster bin runs clk_core at 1.2 GHz. The block ships in two
-grades, each with both revisions: the 1,120 MHz grade of release 1.0, whose
-layouts stay release 1.0's files, and the 1,200 MHz grade. The grades have
-the same RTL, function, outline, pins, keep-out and 24 macros, so the
-faster grade takes the same place on the chip. ``make GRADE=1200`` builds
-and checks the faster grade in its own folders (``build/csi_engine_1200``,
-``build/eco_1200``); ``make`` alone builds release 1.0's.
+grades, each with both revisions: the 1,120 MHz grade of release 1.0 and the
+1,200 MHz grade. The grades have the same RTL, function, outline, pins,
+keep-out and 24 macros, so the faster grade takes the same place on the
+chip. ``make GRADE=1200`` builds and checks the faster grade in its own
+folders (``build/csi_engine_1200``, ``build/eco_1200``); ``make`` alone
+builds the 1,120 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -862,21 +862,22 @@ at 832 ps, under the 64 ns minimum; the four-state check
 What the grade does differently, and why:
 
 * Synthesis: the same script and settings; the constraints give it
-  833.333 ps, for which it maps 120,981 cells (2.0% more than at 1,120 MHz)
-  with 11.8% SLVT (9.8%).
+  833.333 ps, for which it maps 120,070 cells (0.4% more than the
+  1,120 MHz grade's 119,535) with 11.8% SLVT (10.0%) in run R20.
 * Floorplan: the core is fixed at release 1.0's 384.48 x 192.24 um
-  (``FP_CORE_SIZE``) instead of being derived from the cell area, and every
-  pin is placed where release 1.0's base layout has it
-  (``flow/pins_release_1.0.tsv``, written from that layout's DEF by
-  ``scripts/pin_places.py``), since the pin placer, driven by the new
-  netlist, moved 289 of the 351 pins (run R17). The macros take release
-  1.0's places from the same floorplan script and core.
+  (``FP_CORE_SIZE``) instead of being derived from the cell area. The
+  macros take release 1.0's places from the same floorplan script and core.
+  Both grades place every pin where release 1.0's base layout has it
+  (``PIN_PLACES``, ``flow/pins_release_1.0.tsv``, written from that
+  layout's DEF by ``scripts/pin_places.py``), since the pin placer, driven
+  by a new netlist, moved 289 of the 351 pins of this grade (run R17). All
+  351 pins of the four layouts of run R20 are at those places.
 * Clock tree: the same builder, buffers and limits. No skew is planned: the
   pursuit stages meet setup by repair alone (table below), so no leaf, and
   none of the budget registers' leaves, is moved early or late.
 * Repair: the tree's repair takes the faster thresholds where the paths
-  need them; the grade's base ends with 12.0% SLVT against 11.1% at
-  1,120 MHz (run R18).
+  need them; the grade's base ends with 12.3% SLVT against 11.6% at
+  1,120 MHz (run R20).
   After routing, hold is repaired again on the extracted wires with a
   margin of 5 ps (``EXTRACTED_HOLD_MARGIN``): the global routes' estimate
   read the coefficient banks' write-data inputs about 6 ps better than
@@ -895,10 +896,11 @@ What the grade does differently, and why:
   (``flow/chain_balance.py``); 9_eco times every new link for hold on the
   extracted wires.
 
-Slack of the pursuit stages on the grade's routed layouts (run R18, the
-router's timing on the extracted wires at SS, ``make loop-slack
-GRADE=1200`` and ``make eco-loop-slack GRADE=1200``), beside release 1.0's
-(run R13, the table of the joint coefficient budget below), in ps:
+Slack of the pursuit stages on the routed layouts of both grades (run R20,
+the router's timing on the extracted wires at SS, ``make loop-slack`` and
+``make eco-loop-slack``, with ``GRADE=1200`` for the faster grade), in ps.
+The 1,120 MHz columns are those of the table of the joint coefficient budget
+below.
 
 .. list-table::
    :header-rows: 1
@@ -909,63 +911,64 @@ GRADE=1200`` and ``make eco-loop-slack GRADE=1200``), beside release 1.0's
      - 1,200 MHz base
      - 1,200 MHz ECO
    * - P1
-     - +48.2
-     - +48.2
-     - +21.4
-     - +21.6
+     - +48.3
+     - +48.0
+     - +22.5
+     - +22.5
    * - P2
-     - +62.7
      - +63.0
-     - +19.0
-     - +19.2
+     - +63.1
+     - +29.5
+     - +29.5
    * - P3, winner flags and pick gain
-     - +93.4
-     - +93.2
-     - +50.5
-     - +42.9
+     - +100.0
+     - +95.0
+     - +98.5
+     - +96.2
    * - P3, energy store inputs
-     - +44.0
-     - +41.7
-     - +45.1
-     - +43.9
+     - +44.6
+     - +41.2
+     - +32.1
+     - +26.1
    * - P4
-     - +504.1
-     - +443.3
-     - +450.3
-     - +414.7
+     - +504.8
+     - +458.0
+     - +445.2
+     - +368.5
    * - P4, the budget register
      - none
-     - +55.3
+     - +96.4
      - none
-     - +17.7
+     - +34.4
    * - P5
-     - +302.6
-     - +280.3
-     - +316.4
-     - +295.3
+     - +418.9
+     - +343.3
+     - +319.2
+     - +220.8
    * - P5, the budget flags
      - none
-     - +123.4
+     - +142.7
      - none
-     - +88.3
+     - +118.8
    * - P6
-     - +39.1
-     - +39.1
-     - +21.4
-     - +7.7
+     - +40.1
+     - +37.3
+     - +44.6
+     - +43.7
    * - P6, the eligibility flops
-     - +99.5
-     - +88.6
-     - +85.7
-     - +78.3
+     - +104.7
+     - +91.2
+     - +59.8
+     - +52.3
 
-Every stage of the base loses less than the 59.5 ps of period against
-release 1.0 (at most 53.8 ps, in P4, and 43.7 ps in P2), since repair spends
-faster cells where the shorter period asks for them. In the ECO layout P6
-reads +7.7 ps at ``u_pursuit.score[23]``, the endpoint that has +21.4 ps in
-the base; that path was not traced. The budget register in P4 keeps
-+17.7 ps, where the plan foresaw about -4 ps without the base's buffer at
-``cand_word[4]``.
+Against the 1,120 MHz base, every stage of the grade's base except P4 and
+P5 loses less than the 59.5 ps by which the period shrinks (at most 44.9 ps,
+at the eligibility flops, and 33.5 ps in P2), and P6 gains 4.5 ps, since
+repair spends faster cells where the shorter period asks for them. P4 and
+P5, which keep over 300 ps, lose 59.6 and 99.7 ps. In the ECO layout
+every stage stays within 7.5 ps of the grade's base except P4 and P5, which
+keep over 220 ps. The budget register in P4 keeps +34.4 ps, where the plan
+foresaw about -4 ps without the base's buffer at ``cand_word[4]``.
 
 Joint coefficient budget
 ------------------------
@@ -1089,11 +1092,11 @@ P6:
      - nothing: the flags count only in P6, and every count is 0 until the
        end of the first pick's P6, which marks the first pick
 
-Worst setup slack of each stage's endpoints at SS on the routed layouts of
-both revisions of run R13 (``make loop-slack`` and ``make eco-loop-slack``,
-which run ``flow/loop_slack.tcl`` with the router's extraction; the base
-column is the same as on run R5's database). The ECO's new registers and the
-eligibility flops behind its mask gates are listed on their own rows.
+Worst setup slack of each stage's endpoints at SS on the routed 1,120 MHz
+layouts of both revisions of run R20 (``make loop-slack`` and ``make
+eco-loop-slack``, which run ``flow/loop_slack.tcl`` with the router's
+extraction). The ECO's new registers and the eligibility flops behind its
+mask gates are listed on their own rows.
 
 .. list-table::
    :header-rows: 1
@@ -1105,60 +1108,61 @@ eligibility flops behind its mask gates are listed on their own rows.
      - Worst slack, ECO (ps)
    * - P1
      - 368
-     - 48.2
+     - 48.3
      - 368
-     - 48.2
+     - 48.0
    * - P2
      - 104
-     - 62.7
-     - 104
      - 63.0
+     - 104
+     - 63.1
    * - P3 (winner flags, pick gain)
      - 24
-     - 93.4
+     - 100.0
      - 24
-     - 93.2
+     - 95.0
    * - P3 (energy store inputs)
      - 1,056
-     - 44.0
+     - 44.6
      - 1,056
-     - 41.7
+     - 41.2
    * - P4
      - 516
-     - 504.1
+     - 504.8
      - 516
-     - 443.3
+     - 458.0
    * - P4, budget left (new)
      - none
      - not applicable
      - 8
-     - 55.3
+     - 96.4
    * - P5
      - 8
-     - 302.6
+     - 418.9
      - 8
-     - 280.3
+     - 343.3
    * - P5, budget flags (new)
      - none
      - not applicable
      - 8
-     - 123.4
+     - 142.7
    * - P6
      - 1,416
-     - 39.1
+     - 40.1
      - 1,416
-     - 39.1
+     - 37.3
    * - P6, eligibility flops behind the mask gates
      - 8
-     - 99.5
+     - 104.7
      - 8
-     - 88.6
+     - 91.2
 
 The budget logic goes in P4 and P5, with hundreds of ps to spare. P6 gains
 one gate in front of each eligibility flop, about 20 ps against a worst
-slack of 39.1 ps over all P6 endpoints. The budget is not copied into
-pursuit: the report's record entry is held until the report has been sent,
-so pursuit reads it through the entry number that it already holds.
+slack of 40.1 ps over all P6 endpoints of the base. The budget is not
+copied into pursuit: the report's record entry is held until the report has
+been sent, so pursuit reads it through the entry number that it already
+holds.
 
 New registers
 ~~~~~~~~~~~~~
@@ -1252,7 +1256,9 @@ a stage on the routed base database (``make eco-layout``):
    register's fan-in sized again. The stage counts its cells as sign-off
    does and stops at the limit; the layouts of runs R9 and R10 made four
    base flops SLVT and counted 400 cells, and that of run R11, with the
-   chains balanced, had no late new register and counts 397 (397 added).
+   chains balanced, had no late new register and counted 397 (397 added).
+   The ECO layouts of run R20 count 384 cells at 1,120 MHz and 396 at
+   1,200 MHz, all added, with 10 and 6 spare gates used.
 
 The budget's worst path starts at ``cand_word[4]`` of point 0 in every ECO
 layout so far, and whether that flop must become SLVT depends on one slew
