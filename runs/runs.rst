@@ -239,6 +239,42 @@ Runs
      - incremental, 0
      - 0
      - 23,608 (sign-off), 400 cells
+   * - R20, 1,120 MHz base
+     - d645996, 91fd1e9 and 12cd6a8
+     - whole sign-off, recorded (rtl listed)
+     - +19.7 (flow), +29.4 (sign-off)
+     - 0
+     - +6.9 (FF, both modes)
+     - 49 congested edges
+     - 0
+     - 23,316 (sign-off)
+   * - R20, 1,120 MHz ECO
+     - d645996 and eco/, R20's base
+     - whole sign-off, recorded
+     - +19.7 (flow), +29.4 (sign-off)
+     - 0
+     - +6.9 (FF, both modes)
+     - incremental, 0
+     - 0
+     - 23,380 (sign-off), 384 cells
+   * - R20, 1,200 MHz base
+     - d645996, 91fd1e9 and 12cd6a8
+     - whole sign-off, recorded (rtl listed)
+     - +13.9 (flow), +23.9 (sign-off)
+     - 0
+     - +6.7 (FF, shift), +8.5 (FF, func)
+     - 49 congested edges
+     - 0
+     - 23,528 (sign-off)
+   * - R20, 1,200 MHz ECO
+     - d645996 and eco/, R20's base
+     - whole sign-off, recorded (rtl listed)
+     - +2.0 (flow), +10.7 (sign-off)
+     - 0
+     - +6.6 (FF, shift), +8.5 (FF, func)
+     - incremental, 0
+     - 0
+     - 23,595 (sign-off), 396 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -283,3 +319,10 @@ took 400 of 400 cells and the base was frozen.
 R19 is the whole sign-off of both revisions of the 1,200 MHz grade on
 R18's layouts, with their figures recorded for the first time: SIGNOFF PASS
 with 30 checks (base) and 29 (ECO) (``R19.rst``).
+R20 lays out all four layouts again after est_tready was held low by the
+core reset's synchronizer, with both grades' pins placed from release 1.0's
+layout and the route stage's hold check reading the extracted parasitics
+at both corners: the 1,120 MHz ECO ended SIGNOFF PASS with 29
+checks (384 cells), and both bases and the 1,200 MHz ECO (396 cells) failed
+only the RTL comparison, a listed fault of the check, with their routed
+netlists proved equivalent and cycle-exact (``R20.rst``).
