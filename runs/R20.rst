@@ -1,5 +1,5 @@
 R20: all four layouts again, with est_tready held low by the core reset synchronizer
-===================================================================================
+====================================================================================
 
 What was run
 ------------
