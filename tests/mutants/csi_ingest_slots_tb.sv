@@ -40,6 +40,7 @@ module csi_ingest_slots_tb;
   ) dut (
     .clk(clk),
     .rst(rst),
+    .rst_sync(rst),
     .scan_en(1'b0),
     .est_tvalid(est_tvalid),
     .est_tready(est_tready),
