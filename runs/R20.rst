@@ -242,6 +242,16 @@ it after the reset bench changed, rebuilt the patched source copy that the
 comparison reads. Run again alone in that folder (03:41 to 04:55), it
 passed all 18 runs.
 
+After the layouts, CI's steps that do not build a layout were run one by
+one in the working folder (05:46 to 06:01): ``early``, ``eco-count-selftest``,
+``pick-bound-selftest``, ``model-test`` (46 passed), ``cases-check``,
+``eco-bench`` at both grades, ``bench GRADE=1200``, ``mutant-tests`` and
+``mutant-proofs`` passed, as did ``grade-frozen GRADE=1200`` (3 of 3). ``make mutant-tests`` first failed: its
+ingest unit bench left the new ``rst_sync`` input unconnected, so
+est_tready was unknown and its own run timed out with no point checked;
+the bench now ties it to its reset (commit 2ada559), and every expectation
+is met.
+
 What was not run
 ----------------
 
