@@ -264,9 +264,10 @@ on M8 and M9 only where the grid leaves tracks.
 Budgets at the ports
 --------------------
 
-Every input goes to a flop and every output comes from a flop. The block
-meets its side of these budgets, counted from the mean clock arrival at the
-port registers.
+Every input goes to a flop, and every output but est_tready comes from a
+flop (est_tready passes one gate after the core reset's synchronizer). The
+block meets its side of these budgets, counted from the mean clock arrival
+at the port registers.
 
 .. list-table::
    :header-rows: 1
