@@ -72,7 +72,8 @@ module csi_energy #(
   logic [2:0] arrive_basis;
   logic arrive_last;
 
-  logic [15:0] column [BASES][ROWS];
+  // entry ROWS*b + j is row j of basis b; one unpacked dimension gives every reader the same register names
+  logic [15:0] column [BASES*ROWS];
   logic [19:0] column_sum [BASES];
   logic [19:0] column_sum_next;
 
@@ -258,9 +259,9 @@ module csi_energy #(
     for (int b = 0; b < BASES; b++) begin
       if ((pair_valid && arrive_basis == 3'(b)) || rotate) begin
         for (int j = 0; j < ROWS - 1; j++) begin
-          column[b][j] <= column[b][j+1];
+          column[ROWS*b+j] <= column[ROWS*b+j+1];
         end
-        column[b][ROWS-1] <= pair_valid ? energy : column[b][0];
+        column[ROWS*b+ROWS-1] <= pair_valid ? energy : column[ROWS*b];
       end
     end
     if (pair_valid) begin
@@ -283,8 +284,8 @@ module csi_energy #(
     row_sum = '0;
     row_word = '0;
     for (int b = 0; b < BASES; b++) begin
-      row_word[16*b +: 16] = column[b][0];
-      row_sum = row_sum + 19'(column[b][0]);
+      row_word[16*b +: 16] = column[ROWS*b];
+      row_sum = row_sum + 19'(column[ROWS*b]);
     end
     row_word[128 +: 19] = row_sum;
   end
@@ -292,7 +293,7 @@ module csi_energy #(
   always_comb begin
     column_word = '0;
     for (int j = 0; j < ROWS; j++) begin
-      column_word[16*j +: 16] = column[column_index][j];
+      column_word[16*j +: 16] = column[ROWS*int'(column_index)+j];
     end
   end
 

@@ -157,10 +157,11 @@ module csi_quantizer #(
   logic        [3:0][63:0]  coef_raw;
   logic signed [15:0]       scaled_i [4];
   logic signed [15:0]       scaled_q [4];
-  logic signed [23:0]       term_ii [2][4];
-  logic signed [23:0]       term_qq [2][4];
-  logic signed [23:0]       term_iq [2][4];
-  logic signed [23:0]       term_qi [2][4];
+  // entry 4*l + r is lane l, row r; one unpacked dimension gives every reader the same register names
+  logic signed [23:0]       term_ii [8];
+  logic signed [23:0]       term_qq [8];
+  logic signed [23:0]       term_iq [8];
+  logic signed [23:0]       term_qi [8];
   logic signed [15:0]       x_i [2];
   logic signed [15:0]       x_q [2];
   logic signed [15:0]       power_x_i [2];
@@ -404,10 +405,10 @@ module csi_quantizer #(
         logic signed [7:0] weight_q;
         weight_i = weight[4 * l + r][7:0];
         weight_q = weight[4 * l + r][15:8];
-        term_ii[l][r] <= weight_i * scaled_i[r];
-        term_qq[l][r] <= weight_q * scaled_q[r];
-        term_iq[l][r] <= weight_i * scaled_q[r];
-        term_qi[l][r] <= weight_q * scaled_i[r];
+        term_ii[4*l+r] <= weight_i * scaled_i[r];
+        term_qq[4*l+r] <= weight_q * scaled_q[r];
+        term_iq[4*l+r] <= weight_i * scaled_q[r];
+        term_qi[4*l+r] <= weight_q * scaled_i[r];
       end
     end
   end
@@ -420,8 +421,8 @@ module csi_quantizer #(
       total_i = '0;
       total_q = '0;
       for (int r = 0; r < 4; r++) begin
-        total_i += 28'(term_ii[l][r]) + 28'(term_qq[l][r]);
-        total_q += 28'(term_iq[l][r]) - 28'(term_qi[l][r]);
+        total_i += 28'(term_ii[4*l+r]) + 28'(term_qq[4*l+r]);
+        total_q += 28'(term_iq[4*l+r]) - 28'(term_qi[4*l+r]);
       end
       x_i[l] <= saturate(32'(total_i >>> 10));
       x_q[l] <= saturate(32'(total_q >>> 10));
