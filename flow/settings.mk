@@ -78,9 +78,6 @@ MAX_ROUTING_LAYER = M7
 MIN_CLOCK_LAYER = M4
 ROUTE_ADJUSTMENT = 0.25
 ROUTE_SETUP_GATE = 45
-# hold margin on the extracted wires of the routed layout, in ps; empty: no hold repair after routing.
-# Hold paths inside the block read 4 to 6 ps worse in flat timing at a top (doc/integration.rst, Hold margin):
-# without this repair the first 1,120 MHz base of run R21 ended at +3.2 ps at FF in sign-off, on an SRAM
-# write-data input that the route stage read at +5.1 ps, so the repair aims at 8 ps on the route stage's reading.
-EXTRACTED_HOLD_MARGIN = 8
+# hold margin on the extracted wires of the routed layout, in ps; empty: no hold repair after routing
+EXTRACTED_HOLD_MARGIN =
 FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*
