@@ -78,6 +78,17 @@ def last_router_report(build):
     return "9_eco_late.drc" if int(sized[-1]) else "9_eco.drc"
 
 
+# Pins over the slew, capacitance or fanout limits in a mode, which the report stage lists in its log
+# (report_check_types -violators), each on a line that ends in "(VIOLATED)". The stage writes timing_MODE.txt
+# after that list, so the count stands only where that report was read.
+def count_electrical(build, mode):
+    path = os.path.join(build, "logs", f"8_report_{mode}.log")
+    if not os.path.exists(path):
+        return "missing"
+    with open(path) as handle:
+        return str(sum(1 for line in handle if line.rstrip().endswith("(VIOLATED)")))
+
+
 # worst and total slack and failing endpoints of each path group, as the flow's timing reports write them
 def read_timing(path):
     if not os.path.exists(path):
@@ -136,6 +147,7 @@ def main():
         print(f"{mode}_timing_report {state}")
         for key, value in values.items():
             print(f"{mode}_{key}", value)
+        print(f"{mode}_electrical_violations {count_electrical(build, mode) if state == 'read' else 'unknown'}")
 
     overflow = count_violations(os.path.join(build, "reports", "6_congestion.rpt"))
     print(f"route_congested_edges {'unknown' if overflow is None else overflow}")

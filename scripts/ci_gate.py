@@ -3,10 +3,11 @@ import math
 import sys
 from pathlib import Path
 
-# figures of every routed layout, base or ECO: the router's violations in the last report of the stage, and
-# worst slack of each clock in both modes
+# figures of every routed layout, base or ECO: the router's violations in the last report of the stage,
+# worst slack of each clock in both modes, and pins over the slew, capacitance or fanout limits in each mode
 ROUTED = ["drc_violations"] + [f"{mode}_{check}_wns_{clock}_ps" for mode in ("func", "shift")
                                for check in ("setup", "hold") for clock in ("clk_core", "clk_ctrl")]
+ELECTRICAL = [f"{mode}_electrical_violations" for mode in ("func", "shift")]
 
 
 def pending_keys(path):
@@ -52,6 +53,7 @@ def main():
     unread = [key for key, value in metrics.items() if key.endswith("_timing_report") and value != "read"]
     unread += [key for key, value in metrics.items() if "_wns_" in key and number(value) is None]
     unread += [key for key in ROUTED[1:] if key in metrics and math.isnan(number(metrics[key]) or 0)]
+    unread += [key for key in ELECTRICAL if key in metrics and not metrics[key].isdigit()]
     if "drc_violations" in metrics and not metrics["drc_violations"].isdigit():
         unread.append("drc_violations")
     if unread:
@@ -66,7 +68,7 @@ def main():
                 "func_setup_wns_clk_ctrl_ps", "drc_violations", "utilization", "slvt_share"]
     if requires:
         required = [key for key in requires[0].split(",") if key]
-    required += [key for key in ROUTED if key not in required]
+    required += [key for key in ROUTED + ELECTRICAL if key not in required]
     missing = [key for key in required if key not in metrics]
     if missing:
         print(f"GATE FAIL: metrics lack {' '.join(missing)}")
@@ -76,6 +78,10 @@ def main():
     for key, value in metrics.items():
         if "_wns_" in key and value != "nan" and float(value) < 0:
             failures.append((f"flow_{key}", f"{key} = {value}"))
+    for key in ELECTRICAL:
+        if int(metrics[key]) != 0:
+            failures.append((f"flow_{key}", f"{metrics[key]} pins over the slew, capacitance or fanout limits "
+                             f"({key.split('_')[0]} mode)"))
     if int(metrics["drc_violations"]) != 0:
         failures.append(("flow_drc_violations",
                          f"router violations = {metrics['drc_violations']} in {metrics.get('drc_report', '?')}"))

@@ -6,6 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+SLEW = "selftest_buffer/Y                    320.00  334.97  -14.97 (VIOLATED)\n"
 VIOLATION = "violation type: Short\n\tsrcs: net:selftest_a net:selftest_b\n\tbbox = (10.0000, 20.0000) - " \
     "(10.0720, 20.0180) on Layer M2\n"
 
@@ -49,6 +50,10 @@ def scratch_layout(build, folder, stage, case):
             (folder / "reports" / name).write_text(text)
         elif name not in case.get("drop", ()):
             (folder / "reports" / name).symlink_to((build / "reports" / name).resolve())
+    for mode in ("func", "shift"):
+        name = f"8_report_{mode}.log"
+        if name not in case.get("drop", ()):
+            (folder / "logs" / name).write_text((build / "logs" / name).read_text() + case.get(name, ""))
     kept = [line for line in (build / "logs" / f"{stage}.log").read_text().splitlines()
             if not line.startswith(STAGES[stage]["lines"])]
     (folder / "logs" / f"{stage}.log").write_text("\n".join(kept + STAGES[stage][case.get("log", "again")]) + "\n")
@@ -86,6 +91,10 @@ def main():
          "figure": "drc_violations unknown", "verdict": "unread drc_violations unknown"},
         {"name": "shift timing report missing", "drop": ["timing_shift.txt"],
          "figure": "shift_timing_report missing", "verdict": "unread shift_timing_report missing"},
+        {"name": "pin over the slew limit in the functional report", "8_report_func.log": SLEW,
+         "figure": "func_electrical_violations 1", "verdict": "FAIL   flow_func_electrical_violations"},
+        {"name": "shift report's log missing", "drop": ["8_report_shift.log"],
+         "figure": "shift_electrical_violations missing", "verdict": "unread shift_electrical_violations missing"},
         {"name": "clock without timed paths", "timing": {"timing_func.txt": {"setup_wns_clk_ctrl_ps": "nan"}},
          "figure": "func_setup_wns_clk_ctrl_ps nan", "verdict": "unread func_setup_wns_clk_ctrl_ps nan"},
     ]
