@@ -275,6 +275,51 @@ Runs
      - incremental, 0
      - 0
      - 23,595 (sign-off), 396 cells
+   * - R21, 1,120 MHz base
+     - 596669f, flow of 9e37946
+     - whole sign-off, recorded
+     - +16.3 (flow), +24.9 (sign-off)
+     - 0
+     - +3.2 (FF, both modes)
+     - 76 congested edges
+     - 0
+     - 23,317 (sign-off)
+   * - R21, 1,120 MHz base, hold repaired to 8 ps (not kept)
+     - 596669f, flow of 6df0012
+     - whole sign-off: electrical failed
+     - +16.3 (flow), +24.9 (sign-off)
+     - 0
+     - +9.8 (FF, both modes)
+     - 76 congested edges
+     - 0
+     - 23,367 (sign-off)
+   * - R21, 1,120 MHz ECO
+     - 596669f and eco/, R21's base
+     - whole sign-off, recorded
+     - +16.3 (flow), +24.9 (sign-off)
+     - 0
+     - +3.6 (FF, both modes)
+     - incremental, 0
+     - 0
+     - 23,382 (sign-off), 387 cells
+   * - R21, 1,200 MHz base
+     - 596669f
+     - whole sign-off, recorded
+     - +11.4 (flow), +19.4 (sign-off)
+     - 0
+     - +4.0 (FF, both modes)
+     - 66 congested edges
+     - 0
+     - 23,746 (sign-off)
+   * - R21, 1,200 MHz ECO
+     - 596669f and eco/, R21's base
+     - whole sign-off, recorded
+     - +11.4 (flow), +19.4 (sign-off)
+     - 0
+     - +4.3 (FF, both modes)
+     - incremental, 0
+     - 0
+     - 23,811 (sign-off), 388 cells
 
 R2 is the first whole sign-off: 25 checks passed, and structure, crossings,
 slack and record failed (``signoff/pending``). Power was 186.75 mW on the
@@ -326,3 +371,9 @@ at both corners: the 1,120 MHz ECO ended SIGNOFF PASS with 29
 checks (384 cells), and both bases and the 1,200 MHz ECO (396 cells) failed
 only the RTL comparison, a listed fault of the check, with their routed
 netlists proved equivalent and cycle-exact (``R20.rst``).
+R21 gives the RTL's arrays with two unpacked dimensions one, after which
+sign-off's RTL comparison passed on all four layouts, and lays them out
+again: all four ended their whole sign-off in SIGNOFF PASS (29 checks, 30
+for the 1,200 MHz base; 387 and 388 ECO cells). Hold repair to 8 ps on the
+extracted wires of the 1,120 MHz base failed the slew limit at one buffer
+and was not kept, so hold stays at +3.2 to +4.3 ps (``R21.rst``).
