@@ -21,7 +21,7 @@ eco-layout`` into ``build/eco/csi_engine``, and its views by ``make
 eco-views`` into ``build/eco/csi_engine/views/``, with the same file names
 as the base's. Its 80 new registers sit on existing leaves of their units'
 clocks, so its clock insertion delay differs slightly from the base's. Its
-views of run R20 (the ECO layout of 384 cells with balanced scan chains,
+views of run R21 (the ECO layout of 387 cells with balanced scan chains,
 ``make eco-views``) carry these clock tree paths at a 20 ps edge at the pin,
 the same in both modes:
 
@@ -34,35 +34,36 @@ the same in both modes:
      - clk_ctrl min
      - clk_ctrl max
    * - SS
-     - 305.7 ps
-     - 353.0 ps
-     - 233.7 ps
-     - 259.9 ps
+     - 344.1 ps
+     - 398.9 ps
+     - 245.0 ps
+     - 270.6 ps
    * - TT
-     - 229.5 ps
-     - 259.6 ps
-     - 178.5 ps
-     - 196.9 ps
+     - 259.5 ps
+     - 301.3 ps
+     - 186.0 ps
+     - 202.8 ps
    * - FF
-     - 185.1 ps
-     - 209.7 ps
-     - 146.6 ps
-     - 162.1 ps
+     - 211.1 ps
+     - 246.5 ps
+     - 150.9 ps
+     - 163.3 ps
 
-The latest clk_core paths are 0.2 to 0.4 ps longer than the base's and the
-earliest up to 0.8 ps (SS), so a top balanced to one revision's views sees
-at most 0.8 ps of difference from the other. (On release 1.0's base layout,
+The latest clk_core paths are 0.6 to 1.2 ps longer than the base's and the
+earliest 0.3 to 0.5 ps, so a top balanced to one revision's views sees at
+most 1.2 ps of difference from the other. (On release 1.0's base layout,
 whose latest clk_core path read 369.4 ps at SS, the views of the R8 ECO
 layout, whose new registers sat up to 86 um from their leaves, read
 382.9 ps; those of R9 and R10, 374.1 ps.) The ranges of the functional
-clock-to-output times of the ECO views (Views, below) are within 2.6 ps of
-the base's, but single arcs differ by more. At SS est_tready is 67.8 ps
-later (689.9 against 622.1 ps), reg_ack 31.4 ps and reg_rdata up to
-20.1 ps, and at FF 28.7, 15.0 and 8.9 ps, so a top must time each revision
-with its own views.
+clock-to-output times of the ECO views (Views, below) are within 14.0 ps of
+the base's, the most at scan_out[12], which the functional mode does not
+use, and single arcs differ by more. At SS est_tready is 50.9 ps later
+(700.2 against 649.3 ps) and reg_ack 69.5 ps (619.8 against 550.3 ps), and
+at FF 24.6 and 31.3 ps, so a top must time each revision with its own
+views.
 
-The ECO layout's worst hold slack in its sign-off of run R20 is +6.9 ps at
-FF (+6.852 ps, the base's own path), so the hold margin below holds for both
+The ECO layout's worst hold slack in its sign-off of run R21 is +3.6 ps at
+FF, on the base's own path, so the hold margin below is that of both
 revisions.
 
 Views
@@ -132,7 +133,7 @@ abstract leaves M1 to M4 open over the monitor's keep-out.
 written constraint has ``set_driving_cell``, and every clock-to-output arc
 and each clock's minimum period is shorter at TT than at SS and shorter at
 FF than at TT. The functional clock-to-output times of the views of run
-R20, at a 20 ps clock edge and 5 fF:
+R21, at a 20 ps clock edge and 5 fF:
 
 .. list-table::
    :header-rows: 1
@@ -143,24 +144,24 @@ R20, at a 20 ps clock edge and 5 fF:
      - clk_ctrl, base
      - clk_ctrl, ECO
    * - SS
-     - 446.9 to 949.4 ps
-     - 447.6 to 949.8 ps
-     - 462.7 to 677.8 ps
-     - 463.4 to 680.4 ps
+     - 490.9 to 844.5 ps
+     - 492.0 to 858.5 ps
+     - 482.9 to 687.6 ps
+     - 484.3 to 688.0 ps
    * - TT
-     - 325.1 to 650.2 ps
-     - 325.6 to 650.4 ps
-     - 325.3 to 470.4 ps
-     - 325.7 to 472.2 ps
+     - 357.1 to 596.3 ps
+     - 357.9 to 605.9 ps
+     - 338.0 to 474.8 ps
+     - 338.6 to 475.1 ps
    * - FF
-     - 256.1 to 480.8 ps
-     - 256.5 to 480.9 ps
-     - 248.1 to 352.8 ps
-     - 248.3 to 354.2 ps
+     - 281.6 to 456.4 ps
+     - 282.2 to 462.9 ps
+     - 256.1 to 353.0 ps
+     - 256.4 to 354.2 ps
 
-The latest clk_core arcs are those of scan_out (scan_out[29]), which the
+The latest clk_core arcs are those of scan_out (scan_out[12]), which the
 functional mode does not use. The latest of the other clk_core outputs is
-est_tready, 622.1 ps at SS and 364.8 ps at FF in the base.
+est_tready, 649.3 ps at SS and 389.4 ps at FF in the base.
 
 Clock insertion delay
 ---------------------
@@ -168,7 +169,7 @@ Clock insertion delay
 The models carry the insertion delay of each clock from its pin to the
 register clock pins. The figures below are the models' earliest and latest
 clock tree paths at a 20 ps edge at the pin, without derates, read from the
-views of the R20 layout (``build/csi_engine``). They are the same in both
+views of the R21 layout (``build/csi_engine``). They are the same in both
 modes. The modem's tree balances against them.
 
 .. list-table::
@@ -180,30 +181,30 @@ modes. The modem's tree balances against them.
      - clk_ctrl min
      - clk_ctrl max
    * - SS
-     - 304.9 ps
-     - 352.7 ps
-     - 233.6 ps
-     - 258.8 ps
+     - 343.6 ps
+     - 397.7 ps
+     - 244.7 ps
+     - 268.2 ps
    * - TT
-     - 229.1 ps
-     - 259.4 ps
-     - 178.4 ps
-     - 196.6 ps
+     - 259.1 ps
+     - 300.5 ps
+     - 185.8 ps
+     - 200.7 ps
    * - FF
-     - 185.1 ps
-     - 209.3 ps
-     - 146.5 ps
+     - 210.8 ps
+     - 245.9 ps
+     - 150.7 ps
      - 161.9 ps
 
 The models give the delay as a table over the edge rate at the pin. The
-clock check of run R20 (``make clock-check``) drives the clock ports through
-the board's BUFx4_ASAP7_75t_R, and read 310.7 to 360.2 ps for clk_core at
-SS.
+clock check of run R21 (``make clock-check``) drives the clock ports through
+the board's BUFx4_ASAP7_75t_R, and read 349.4 to 405.2 ps for clk_core at
+SS, 38.7 to 45.0 ps later than the layout of run R20.
 
 Hold margin
 -----------
 
-The block's hold margin is the worst hold slack of its sign-off in run R20.
+The block's hold margin is the worst hold slack of its sign-off in run R21.
 On this kit, hold paths inside a hardened block have read 4 to 6 ps worse in
 flat timing at a top than in the block alone, so the top must allow 6 ps for
 that loss.
@@ -213,20 +214,23 @@ that loss.
 
    * - Item
      - Figure
-   * - worst hold slack in the block, FF, both modes (sign-off, R20)
-     - +6.9 ps
+   * - worst hold slack in the block, FF, both modes (sign-off, R21)
+     - +3.2 ps
    * - loss in flat timing at a top
      - 4 to 6 ps
    * - worst hold slack in the block, expected in flat timing at the top
-     - +2.9 to +0.9 ps
+     - -0.8 to -2.8 ps
 
-The block's margin covers the largest loss by only 0.9 ps, and the models
-hold only the port arcs, so hold inside the block must be judged in flat
+The block's margin does not cover that loss, so flat timing at a top can
+read hold misses of up to about 3 ps inside the block; and the models hold
+only the port arcs. Hold inside the block must therefore be judged in flat
 timing at FF with ``csi_engine.v`` and ``csi_engine.spef`` read under the
-block's instance. A path inside the block that reads below 0 ps there goes back to
-the block for a hold fix, since the top can't add cells inside it. The worst
-path of R20 runs from u_ingest.stage_data[22] into the write data of raw
-buffer 3.
+block's instance. A path inside the block that reads below 0 ps there goes
+back to the block for a hold fix, since the top can't add cells inside it.
+The worst path of R21 runs from u_ingest.stage_data[106] into the write
+data of raw buffer 1; the paths into the raw buffers' write data are the
+ones to watch. A repair of the block's hold to 8 ps on the extracted wires
+(run R21) broke the slew limit at one buffer and was not kept.
 
 No top has read these views yet, so neither the models nor the hold figure
 have been checked against flat timing of a top.
@@ -237,7 +241,7 @@ Pins
 .. image:: floorplan.png
    :width: 900
 
-The picture is the placement of run R20 (``make doc/floorplan.png``), with
+The picture is the placement of run R21 (``make doc/floorplan.png``), with
 each standard cell coloured by its unit, the SRAM macros outlined, the
 keep-out hatched and the signal pins marked on their edges.
 
@@ -323,7 +327,7 @@ output, so a chain may invert at each stage; the order and the polarity of
 each chain are written by the flow to ``build/csi_engine/scan/chains.tsv``,
 and for the ECO revision by its stage to ``build/eco/csi_engine/scan/chains.tsv``.
 The clk_core chains hold 1,127 or 1,128 flops in the base revision and
-1,129 or 1,130 in the ECO revision, whose stage rebalances them (run R20);
+1,129 or 1,130 in the ECO revision, whose stage rebalances them (run R21);
 chain 31 holds 453 in the base revision and 469 in the ECO revision. The order within the chains differs between the
 revisions, so a tester takes each revision's own chain file.
 The SRAM macros are not scanned.
@@ -335,14 +339,14 @@ The 1,200 MHz grade (`spec.rst <spec.rst>`__, The 1,200 MHz grade) has the
 same ports, pins, outline, keep-out and macros as release 1.0, so either
 grade takes the same place on the top; sign-off's frozen check found no
 change of pin, pin order or outline against the 1,120 MHz base layout (run
-R20). Its views are written by ``make views GRADE=1200`` and ``make
+R21). Its views are written by ``make views GRADE=1200`` and ``make
 eco-views GRADE=1200`` into ``build/csi_engine_1200/views/`` and
 ``build/eco_1200/csi_engine/views/`` under the names
 ``csi_engine_1200.*`` (for example ``csi_engine_1200_func_SS.lib``), with
 the grade's constraints, whose clk_core period is 833.333 ps and whose
 crossings and reset inputs are bounded by that period.
 
-The views of the R20 layouts, at a 20 ps edge at the pin (``make views
+The views of the R21 layouts, at a 20 ps edge at the pin (``make views
 GRADE=1200``, which checks them), have the same clock tree paths in both
 modes. The minimum periods are the functional mode's.
 
@@ -355,30 +359,31 @@ modes. The minimum periods are the functional mode's.
      - clk_ctrl insertion, base
      - clk_core minimum period, base and ECO
    * - SS
-     - 327.2 to 385.0 ps
-     - 327.4 to 385.1 ps
-     - 255.1 to 274.6 ps
-     - 819.4 and 831.4 ps
+     - 326.3 to 368.1 ps
+     - 327.1 to 368.8 ps
+     - 218.1 to 237.8 ps
+     - 821.9 and 821.9 ps
    * - TT
-     - 249.2 to 293.8 ps
-     - 249.2 to 293.8 ps
-     - 193.1 to 206.4 ps
-     - 589.7 and 598.6 ps
+     - 243.3 to 276.1 ps
+     - 243.9 to 276.1 ps
+     - 166.2 to 180.7 ps
+     - 596.5 and 596.4 ps
    * - FF
-     - 204.0 to 241.0 ps
-     - 204.0 to 241.1 ps
-     - 156.6 to 167.3 ps
-     - 507.4 and 507.2 ps
+     - 196.0 to 223.4 ps
+     - 196.5 to 223.4 ps
+     - 136.0 to 148.8 ps
+     - 510.7 and 510.3 ps
 
-The ECO's minimum period at SS leaves 1.9 ps of the 833.333 ps period, as
-its worst setup path does in the router's timing (+2.0 ps, from the core
-reset synchronizer to the enable of a pursuit point's clock gate). Against
-the 1,120 MHz grade's views of run R20 at SS, the grade's latest clk_core
-path is 32.3 ps later in the base (385.0 against 352.7 ps) and 32.1 ps later
-in the ECO (385.1 against 353.0 ps), and its earliest 22.3 and 21.7 ps later
-(327.2 and 327.4 against 304.9 and 305.7 ps). The base's functional
-clock-to-output times are 520.8 to 895.5 ps (clk_core) and 474.9 to 679.5 ps
-(clk_ctrl) at SS, and 303.9 to 471.4 ps and 254.6 to 364.2 ps at FF. The
-grade's worst hold at FF in sign-off (R20) is +6.7 ps in the shift mode, from
-scan_in[7], and +8.5 ps in the functional mode, against the 1,120 MHz
-grade's +6.9 ps in both.
+The minimum period at SS of both revisions leaves 11.4 ps of the
+833.333 ps period, as their worst setup paths do in the router's timing
+(+11.4 ps). Against the 1,120 MHz grade's views of run R21 at SS, the
+grade's latest clk_core path is 29.6 ps earlier in the base (368.1 against
+397.7 ps) and 30.1 ps earlier in the ECO (368.8 against 398.9 ps), and its
+earliest 17.3 and 17.0 ps earlier (326.3 and 327.1 against 343.6 and
+344.1 ps). The base's functional clock-to-output times are 502.3 to
+814.9 ps (clk_core) and 450.9 to 656.0 ps (clk_ctrl) at SS, and 283.6 to
+435.2 ps and 238.7 to 339.2 ps at FF. The grade's worst hold at FF in
+sign-off (R21) is +4.0 ps in both modes in the base and +4.3 ps in the
+ECO, from u_projection.bank_data_q[53] into a coefficient bank's write
+data, against the 1,120 MHz grade's +3.2 ps; the Hold margin section
+applies to it as well.

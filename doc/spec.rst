@@ -769,7 +769,7 @@ Budgets
        256x128, 2 mW per other)
    * - SLVT
      - 32% of cells at most
-     - 10.0% after synthesis (run R20)
+     - 9.9% after synthesis (run R21)
    * - clock skew
      - 89 ps at most (10% of the core period), each clock, each corner
      - register and macro clock pins, without derates
@@ -862,8 +862,8 @@ at 832 ps, under the 64 ns minimum; the four-state check
 What the grade does differently, and why:
 
 * Synthesis: the same script and settings; the constraints give it
-  833.333 ps, for which it maps 120,070 cells (0.4% more than the
-  1,120 MHz grade's 119,535) with 11.8% SLVT (10.0%) in run R20.
+  833.333 ps, for which it maps 124,189 cells (4.0% more than the
+  1,120 MHz grade's 119,437) with 16.1% SLVT (9.9%) in run R21.
 * Floorplan: the core is fixed at release 1.0's 384.48 x 192.24 um
   (``FP_CORE_SIZE``) instead of being derived from the cell area. The
   macros take release 1.0's places from the same floorplan script and core.
@@ -871,13 +871,13 @@ What the grade does differently, and why:
   (``PIN_PLACES``, ``flow/pins_release_1.0.tsv``, written from that
   layout's DEF by ``scripts/pin_places.py``), since the pin placer, driven
   by a new netlist, moved 289 of the 351 pins of this grade (run R17). All
-  351 pins of the four layouts of run R20 are at those places.
+  351 pins of the four layouts of run R21 are at those places.
 * Clock tree: the same builder, buffers and limits. No skew is planned: the
   pursuit stages meet setup by repair alone (table below), so no leaf, and
   none of the budget registers' leaves, is moved early or late.
 * Repair: the tree's repair takes the faster thresholds where the paths
-  need them; the grade's base ends with 12.3% SLVT against 11.6% at
-  1,120 MHz (run R20).
+  need them; the grade's base ends with 13.1% SLVT against 9.7% at
+  1,120 MHz (run R21).
   After routing, hold is repaired again on the extracted wires with a
   margin of 5 ps (``EXTRACTED_HOLD_MARGIN``): the global routes' estimate
   read the coefficient banks' write-data inputs about 6 ps better than
@@ -896,7 +896,7 @@ What the grade does differently, and why:
   (``flow/chain_balance.py``); 9_eco times every new link for hold on the
   extracted wires.
 
-Slack of the pursuit stages on the routed layouts of both grades (run R20,
+Slack of the pursuit stages on the routed layouts of both grades (run R21,
 the router's timing on the extracted wires at SS, ``make loop-slack`` and
 ``make eco-loop-slack``, with ``GRADE=1200`` for the faster grade), in ps.
 The 1,120 MHz columns are those of the table of the joint coefficient budget
@@ -911,63 +911,64 @@ below.
      - 1,200 MHz base
      - 1,200 MHz ECO
    * - P1
-     - +48.3
-     - +48.0
-     - +22.5
-     - +22.5
+     - +37.0
+     - +36.9
+     - +44.7
+     - +44.7
    * - P2
-     - +63.0
-     - +63.1
-     - +29.5
-     - +29.5
+     - +51.4
+     - +51.6
+     - +53.1
+     - +53.2
    * - P3, winner flags and pick gain
-     - +100.0
-     - +95.0
-     - +98.5
-     - +96.2
+     - +72.4
+     - +71.9
+     - +82.6
+     - +81.9
    * - P3, energy store inputs
-     - +44.6
-     - +41.2
-     - +32.1
-     - +26.1
+     - +44.5
+     - +41.9
+     - +16.4
+     - +16.5
    * - P4
-     - +504.8
-     - +458.0
-     - +445.2
-     - +368.5
+     - +523.6
+     - +435.4
+     - +469.3
+     - +408.9
    * - P4, the budget register
      - none
-     - +96.4
+     - +78.4
      - none
-     - +34.4
+     - +17.8
    * - P5
-     - +418.9
-     - +343.3
-     - +319.2
-     - +220.8
+     - +340.7
+     - +296.2
+     - +332.6
+     - +253.3
    * - P5, the budget flags
      - none
-     - +142.7
+     - +143.5
      - none
-     - +118.8
+     - +101.9
    * - P6
-     - +40.1
-     - +37.3
-     - +44.6
-     - +43.7
+     - +41.4
+     - +41.4
+     - +60.2
+     - +41.6
    * - P6, the eligibility flops
-     - +104.7
-     - +91.2
-     - +59.8
-     - +52.3
+     - +98.2
+     - +64.9
+     - +83.2
+     - +41.6
 
-Against the 1,120 MHz base, every stage of the grade's base except P4 and
-P5 loses less than the 59.5 ps by which the period shrinks (at most 44.9 ps,
-at the eligibility flops, and 33.5 ps in P2), and P6 gains 4.5 ps, since
-repair spends faster cells where the shorter period asks for them. P4 and
-P5, which keep over 300 ps, lose 59.6 and 99.7 ps. In the ECO layout
-every stage stays within 7.5 ps of the grade's base except P4 and P5, which
-keep over 220 ps. The budget register in P4 keeps +34.4 ps, where the plan
+Against the 1,120 MHz base, every stage of the grade's base loses less than
+the 59.5 ps by which the period shrinks: at most 54.3 ps, in P4, which
+keeps over 450 ps, and 28.1 ps at the energy store inputs, which keep
++16.4 ps. P1, P2, P3 and P6 gain 1.7 to 18.8 ps, since repair spends faster
+cells where the shorter period asks for them. In the ECO layout P1 to P3
+stay within 0.7 ps of the grade's base; P6 and the eligibility flops lose
+18.6 and 41.6 ps behind the mask gates and keep +41.6 ps, and P4 and P5
+keep over 250 ps. The budget register in P4 keeps +17.8 ps, where the plan
 foresaw about -4 ps without the base's buffer at ``cand_word[4]``.
 
 Joint coefficient budget
@@ -1093,7 +1094,7 @@ P6:
        end of the first pick's P6, which marks the first pick
 
 Worst setup slack of each stage's endpoints at SS on the routed 1,120 MHz
-layouts of both revisions of run R20 (``make loop-slack`` and ``make
+layouts of both revisions of run R21 (``make loop-slack`` and ``make
 eco-loop-slack``, which run ``flow/loop_slack.tcl`` with the router's
 extraction). The ECO's new registers and the eligibility flops behind its
 mask gates are listed on their own rows.
@@ -1108,58 +1109,59 @@ mask gates are listed on their own rows.
      - Worst slack, ECO (ps)
    * - P1
      - 368
-     - 48.3
+     - 37.0
      - 368
-     - 48.0
+     - 36.9
    * - P2
      - 104
-     - 63.0
+     - 51.4
      - 104
-     - 63.1
+     - 51.6
    * - P3 (winner flags, pick gain)
      - 24
-     - 100.0
+     - 72.4
      - 24
-     - 95.0
+     - 71.9
    * - P3 (energy store inputs)
      - 1,056
-     - 44.6
+     - 44.5
      - 1,056
-     - 41.2
+     - 41.9
    * - P4
      - 516
-     - 504.8
+     - 523.6
      - 516
-     - 458.0
+     - 435.4
    * - P4, budget left (new)
      - none
      - not applicable
      - 8
-     - 96.4
+     - 78.4
    * - P5
      - 8
-     - 418.9
+     - 340.7
      - 8
-     - 343.3
+     - 296.2
    * - P5, budget flags (new)
      - none
      - not applicable
      - 8
-     - 142.7
+     - 143.5
    * - P6
      - 1,416
-     - 40.1
+     - 41.4
      - 1,416
-     - 37.3
+     - 41.4
    * - P6, eligibility flops behind the mask gates
      - 8
-     - 104.7
+     - 98.2
      - 8
-     - 91.2
+     - 64.9
 
 The budget logic goes in P4 and P5, with hundreds of ps to spare. P6 gains
-one gate in front of each eligibility flop, about 20 ps against a worst
-slack of 40.1 ps over all P6 endpoints of the base. The budget is not
+one gate in front of each eligibility flop, about 20 ps in the plan (the
+flops lose 33.3 ps on the layouts of run R21) against a worst slack of
+41.4 ps over all P6 endpoints of the base. The budget is not
 copied into pursuit: the report's record entry is held until the report has
 been sent, so pursuit reads it through the entry number that it already
 holds.
@@ -1257,8 +1259,8 @@ a stage on the routed base database (``make eco-layout``):
    does and stops at the limit; the layouts of runs R9 and R10 made four
    base flops SLVT and counted 400 cells, and that of run R11, with the
    chains balanced, had no late new register and counted 397 (397 added).
-   The ECO layouts of run R20 count 384 cells at 1,120 MHz and 396 at
-   1,200 MHz, all added, with 10 and 6 spare gates used.
+   The ECO layouts of run R21 count 387 cells at 1,120 MHz and 388 at
+   1,200 MHz, all added, with 8 spare gates used in each.
 
 The budget's worst path starts at ``cand_word[4]`` of point 0 in every ECO
 layout so far, and whether that flop must become SLVT depends on one slew
