@@ -24,9 +24,11 @@ On 2026-12-27, in the working build folder, on the RTL of commit 596669f:
   eco-count``, 11:25 to 11:33) and its whole sign-off with
   ``--record`` (12:13 to 13:15).
 * The whole sign-off of the restored 1,120 MHz base again with
-  ``--record`` (from 13:15), since the run of the 8 ps layout had written
-  its figures over the base's in ``runs/signoff.csv``; its result is added
-  below when it ends.
+  ``--record`` (13:15 to 14:01), since the run of the 8 ps layout had
+  written its figures over the base's in ``runs/signoff.csv``. It ended
+  SIGNOFF PASS with 29 checks and the same figures as the first run
+  (setup +24.9 ps, hold +3.2 ps, 187.5 mW), which ``runs/signoff.csv`` now
+  holds; ``R21_signoff_base.txt`` is its excerpt.
 * Beside them, on cores 10 to 14, the project's own checks of each layout
   (the make targets of ``make signoff`` and its ECO part), listed below.
 

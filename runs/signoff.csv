@@ -1,18 +1,18 @@
 name,figure,value
 csi_engine,bench_report_cycles,2264
-csi_engine,cell_area_um2,23315.7
+csi_engine,cell_area_um2,23316.9
 csi_engine,core_area_um2,73912.4
 csi_engine,die_area_um2,76422.5
 csi_engine,excepted_endpoints,890
 csi_engine,exceptions,12
-csi_engine,hold_slack_ns,0.006852
+csi_engine,hold_slack_ns,0.003215
 csi_engine,max_delays_ns,0.892857
 csi_engine,period_ns,0.892857
-csi_engine,power_mw,187.715
-csi_engine,setup_slack_ns,0.029422
-csi_engine,synth_cells,119535
+csi_engine,power_mw,187.528
+csi_engine,setup_slack_ns,0.02489
+csi_engine,synth_cells,119437
 csi_engine,timed_endpoints,147199
-csi_engine,wire_length_um,1.09991e+06
+csi_engine,wire_length_um,1.10985e+06
 csi_engine_1200,bench_report_cycles,2264
 csi_engine_1200,cell_area_um2,23745.6
 csi_engine_1200,core_area_um2,73912.4
